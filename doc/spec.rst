@@ -127,10 +127,11 @@ union, with ``w = x1 - x0 + 1`` and ``h = y1 - y0 + 1``::
 
     L     = smallest L in 0..5 with ceil(w / 2^L) <= 128 and ceil(h / 2^L) <= 128
     sw    = ceil(w / 2^L)           sh = ceil(h / 2^L)
-    sx    = min(x0 >> L, ceil(W / 2^L) - sw)
-    sy    = min(y0 >> L, ceil(H / 2^L) - sh)
+    sx    = x0 >> L                 sy = y0 >> L
 
-When ``L`` is not below the camera's LEVELS, the request is marked oversize.
+Because the box lies inside the image, the region lies inside the level's
+image of ceil(W / 2^L) by ceil(H / 2^L) pixels. When ``L`` is not below the
+camera's LEVELS, the request is marked oversize.
 Fetch drops it, counts a region error and raises IRQ_STATUS bit 1.
 
 Fetch

@@ -113,6 +113,7 @@ module rcg
     .rdr_rst_n  (rdr_rst_sync_n),
     .core_clk   (core_clk),
     .core_rst_n (core_rst_sync_n),
+    .test_mode  (test_mode),
     .det_valid  (det_valid),
     .det_ready  (det_ready),
     .det_data   (det_data),
@@ -152,6 +153,7 @@ module rcg
   rcg_project u_project (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .test_mode (test_mode),
     .purge     (purge),
     .core_cfg  (core_cfg),
     .cam_cfg   (cam_cfg),
@@ -175,6 +177,7 @@ module rcg
   rcg_merge u_merge (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .test_mode (test_mode),
     .purge     (purge),
     .flush     (flush),
     .core_cfg  (core_cfg),

@@ -1,0 +1,237 @@
+Floorplan
+=========
+
+``rcg`` is laid out as one flat block, three times as wide as it is tall, with
+its long axis east-west in the slot between the radar processor to the south
+and the NPU to the north. The eight tile buffer SRAMs stand upright along the
+south edge in four bank pairs. The front end takes the west end of the block,
+next to the AXI4 and AXI4-Lite pins, and the resampler lanes take a column
+between the second and third bank pairs, under the crop stream pins. The
+floorplan script finds every object by query and computes every position from
+the figures in this section, so the layout follows the netlist when it
+changes.
+
+Outline
+-------
+
+The core is sized for a starting utilization of 50%, counting standard cells,
+tap cells and SRAMs over the core area. With A\ :sub:`cells` the cell area of
+the synthesized netlist, A\ :sub:`taps` the tap and end cap area and
+A\ :sub:`macros` the SRAM area::
+
+    A_core = (A_cells + A_taps + A_macros) / 0.50
+    H_core = sqrt(A_core / 3), rounded up to 2.16 um
+    W_core = A_core / H_core, rounded to 0.432 um
+
+The height step of 2.16 um is the least common multiple of the row height
+(0.27 um) and the M4 track pitch (0.048 um), so the SRAMs' M4 pins land on
+tracks when the SRAMs sit on the core's south edge. The die adds a margin of
+2.16 um on every side for the pins.
+
+.. list-table:: Outline from the planning figures
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Source
+   * - Standard cells
+     - 5,500 um2
+     - planned 50,000 cells (estimate)
+   * - SRAMs
+     - 11,236 um2
+     - 8 x 16.72 x 84 um
+   * - Taps and end caps
+     - 70 um2
+     - about 4,800 cells of 0.0146 um2
+   * - Core
+     - 311.04 x 108.00 um
+     - 33,612 um2 at 50%
+   * - Die
+     - 315.36 x 112.32 um
+     -
+
+The script recomputes these figures from the synthesized netlist on every
+run. They become the locked outline at RTL freeze, from the first synthesis of
+the complete RTL.
+
+Macro placement
+---------------
+
+The instance ``u_tilebuf/g_buf[b].g_bank[k].u_sram`` holds buffer ``b``, bank
+``k``. Both SRAMs of bank ``k`` form pair ``k``. Within a pair, buffer 0's SRAM
+is mirrored (MY, pins east) and buffer 1's is not (R0, pins west), so both pin
+edges face one channel. That channel holds the bank's write registers, its
+read data registers and the select between the two buffers.
+
+.. list-table:: Pair geometry
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Reason
+   * - SRAM width
+     - 16.74 um
+     - 16.72 um rounded up to whole sites of 0.054 um
+   * - Pin channel
+     - 18.36 um
+     - 270 pins a side at 0.288 um escape on M4, plus two halos and the
+       channel's registers
+   * - Pair width
+     - 51.84 um
+     - two SRAMs and the channel
+   * - Halo
+     - 2.16 um
+     - rows are cut this far from every SRAM edge
+   * - Gap between pairs placed back to back
+     - 4.32 um
+     - two halos, covered by a hard placement blockage
+   * - Lane column
+     - 27.0 um
+     - 14,000 planned resampler cells (1,540 um2) over 108 um at 55%
+
+The pairs are placed from the east edge of the core westwards: pair 3 is flush
+with the east edge, pair 2 backs onto it across a gap, the lane column follows,
+then pair 1, a gap and pair 0. Every SRAM is flush with the core's south edge
+and on the site grid. The front end takes the rest of the core west of pair 0
+(68 um from the planning figures), and the band of about 20 um north of the
+SRAMs carries the write bus eastwards and the read data to the lanes.
+
+The merge window's compare-and-select is where congestion is expected, so its
+cells (``u_merge/*``) are padded by one site on each side in placement. With
+cells of about five sites this lowers their local density from the placement
+target of 60% to about 43%.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Placement
+   * - ``det_``
+     - south
+     - M5
+     - under the west quarter of the front end, 0.432 um pitch, in the order
+       of ``flow/pins/south.txt`` from west to east
+   * - ``crop_``
+     - north
+     - M5
+     - centered over the lane column, 0.192 um pitch, in the order of
+       ``flow/pins/north.txt`` from west to east
+   * - ``m_axi_``, ``s_axil_``, ``irq``, clocks, resets, ``scan_``, ``test_mode``
+     - west
+     - M4
+     - by the pin placer, at least 0.192 um apart
+
+The two order files are the block's side of the abutment with the radar
+processor and the NPU. Both neighbors place their pins in the same order, so a
+change to either file is an interface change.
+
+Power grid
+----------
+
+The block's grid ends on M7, where its VDD and VSS pins are. M8 and M9 belong
+to the chip, whose M8 straps land on the block's M7 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Role
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - every row
+     - cell rails
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - core straps, and straps over each SRAM that reach its M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - straps
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - straps and supply pins
+
+The V6 cuts between the M6 and M7 straps are spaced at 0.078 um, because the
+default via array breaks the via spacing rule.
+
+The limit is a static drop of 3% of 0.63 V (18.9 mV) on each rail at SS,
+measured from feed points where the chip's M8 straps cross the block's M7
+straps. The sizing assumes 133 mA: the eight SRAMs at 3 mW each and 60 mW of
+logic, an allowance that the power run replaces. Over the core that is
+4.0 uA/um2. Each term below is the drop at the middle of a uniformly loaded
+strap fed at both ends, I x R / 8, with the platform's wire resistances.
+
+.. list-table:: Drop estimate per rail
+   :header-rows: 1
+
+   * - Layer
+     - Span between feeds
+     - Resistance
+     - Drop
+   * - M7
+     - 21.6 um (assumed M8 pitch)
+     - 0.74 ohm/um
+     - 1.8 mV
+   * - M6
+     - 10.8 um
+     - 1.32 ohm/um
+     - 0.4 mV
+   * - M5
+     - 5.4 um
+     - 3.9 ohm/um
+     - 0.3 mV
+   * - M2
+     - 5.4 um
+     - 46 ohm/um
+     - 0.4 mV
+
+The sum, about 2.9 mV (0.5%), is an estimate. The M7 term grows with the
+square of the feed pitch, so the 3% limit holds for a chip M8 pitch of up to
+about 60 um. Each SRAM draws 4.8 mA through three pairs of M5 straps and the
+15 M6 straps that cross it, at about the same density as the logic.
+
+Tap cells (``TAPCELL_ASAP7_75t_L``) are inserted with a spacing setting of
+25 um and as end caps at every row end. Every cell must lie within 30 um of a
+tap along both of its wells.
+
+Clock plan
+----------
+
+core_clk, cfg_clk and rdr_clk enter on the west edge. The core_clk trunk runs
+east along the band north of the SRAMs, with branches down each pin channel.
+cfg_clk is balanced to the same insertion delay as core_clk, because the
+register file feeds the core datapath directly. The SRAM clock pins are
+clocked slightly earlier than the registers that drive their inputs, which
+lowers the hold repair at about 1,100 SRAM inputs, and the read path (218 ps
+into a nearby register) absorbs the difference. Clock gates are ICG cells
+behind ``rcg_clock_gate``.
+
+Vt plan
+-------
+
+Synthesis maps every cell to LVT. Only timing repair may use SLVT, on at most
+25% of the cells, because SLVT leakage at the automotive junction temperature
+sets the budget. RVT appears only as the port driver model
+(``BUFx4_ASAP7_75t_R``). Flip-flops map to cells with a scan twin
+(``DFFHQNx1`` to ``DFFHQNx3``). ``DFFHQx4`` has none and is excluded. The
+reset synchronizers keep ``DFFASRHQNx1`` for their asynchronous clear.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7 and clocks on M4 to M7. M1 carries only cell pins
+and rails.

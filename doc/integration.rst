@@ -1,0 +1,60 @@
+Integration notes
+=================
+
+These notes are for the chip team that places ``rcg`` between the radar
+processor (south) and the NPU (north). They list what the block assumes of its
+surroundings. Where a figure comes from a run, the run is named in the run
+table of this project.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Requirement on the chip
+   * - ``core_clk``
+     - 943 ps
+     - Enters at the west edge.
+   * - ``cfg_clk``
+     - 1,886 ps
+     - core_clk divided by two in the SoC, rising edges aligned with core_clk.
+       The skew between the ``core_clk`` and ``cfg_clk`` pins must stay within
+       20 ps at both corners. The block's constraints add these 20 ps to the
+       setup and hold uncertainty between the two clocks, because the divider
+       and the chip's routing lie outside the block's timing run.
+   * - ``rdr_clk``
+     - 2,500 ps
+     - Asynchronous to both.
+
+The AXI4-Lite master must run on the same ``cfg_clk``, since the slave's ports
+are timed against it.
+
+Resets
+------
+
+Each reset is shared with the partner on its interface, as AMBA requires one
+reset at both ends: ``core_rst_n`` with the AXI4 interconnect port and the crop
+receiver, ``cfg_rst_n`` with the AXI4-Lite master, ``rdr_rst_n`` with the radar
+processor's output. Outstanding AXI4 reads are forgotten by a core_rst_n, so the
+interconnect port must be reset with the block. A crop that a core_rst_n cuts
+short is recognized by the receiver from the start bit of the next crop. The
+minimum length of each reset is given in the specification.
+
+Interfaces
+----------
+
+The radar processor abuts the south edge and the NPU the north edge. Their pin
+orders are in ``flow/pins/``, written by the floorplan script. The AXI4 read
+master connects to a NoC port across the die; its budget of 520 ps in and out
+leaves 393 ps inside the block.
+
+Power
+-----
+
+The block's grid ends on M7, with its supply pins there. The chip's M8 straps
+feed it where they cross the block's M7 straps. The 3% static drop is the
+block's own share, measured from those crossings down; the chip grid above has
+a budget of its own.

@@ -1,0 +1,185 @@
+Merge pipeline
+--------------
+
+The merge unit is built around a 16-entry window, a compare-select-update loop
+that takes one box every three cycles, an opening-order list, and a two-stage
+pipeline that turns an evicted entry into a crop request. Every entry has its
+own compare, so the sixteen overlap tests of a box run in parallel and the
+select is one priority tree over their results.
+
+Window entry
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Written
+   * - valid
+     - 1
+     - set when the entry opens, cleared at eviction and by purge
+   * - camera, class, detection ID
+     - 18
+     - when the entry opens
+   * - x0, y0, x1, y1
+     - 48
+     - when the entry opens and at every fold
+   * - deadline
+     - 18
+     - when the entry opens
+   * - due
+     - 1
+     - set when the age limit is reached, cleared when the entry opens
+   * - threshold
+     - 24
+     - when the entry opens, and two cycles after each fold
+
+The threshold is ``floor(F x area / 256)`` of the entry's box. Because the
+overlap is an integer, ``256 x overlap > F x min(area(E), area(B))`` holds
+exactly when the overlap is greater than the threshold of ``E`` or the
+threshold of ``B``. Storing the threshold instead of the area removes a
+multiplier from every entry. The stored value is only valid while F is
+constant. This holds because MERGE accepts a write only while the core is
+idle, which requires an empty window.
+
+Compare, select and update
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A box taken at edge ``t`` is held in the box register for the whole loop. The
+table counts the edges after ``t``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+     - Loaded at the end of the cycle
+   * - t + 1
+     - In every entry: the overlap edges ``max(x0)``, ``min(x1)``, ``max(y0)``,
+       ``min(y1)``, the overlap width and height, and whether the entry is a
+       candidate (valid, same camera, width and height positive). For the box:
+       width, height and ``F x width``.
+     - Overlap width and height (13 bits each), the candidate flag and the
+       four corner comparisons that the union reuses. ``F x width`` and the
+       height of the box.
+   * - t + 2
+     - In every candidate entry: the overlap area, 13 by 13 bits. For the box:
+       ``F x width x height``.
+     - Overlap area (25 bits) and the box threshold.
+   * - t + 3
+     - In every entry: the fold test against both thresholds, masked with the
+       entry's current valid bit. Lowest folding index, else lowest free
+       index, else the oldest entry. Entry write.
+     - Corners of the folded entry, or every field of the opened entry.
+   * - t + 4
+     - Width, height and ``F x width`` of the folded entry's new corners.
+     - ``F x width`` and height of the union.
+   * - t + 5
+     - Threshold of the union.
+     - Threshold of the folded entry.
+
+The next box can be taken at edge ``t + 3``. Its first cycle reads the corners
+written at that edge, and it reads the thresholds in its third cycle, at
+``t + 6``, after the union's threshold was written at ``t + 5``. No value is
+forwarded around the window.
+
+The box stays in the loop at ``t + 3`` only when it folds nowhere, every entry
+is valid and the request pipeline has no free stage for the oldest entry. It
+then completes at the first edge at which a stage is free, and no new box is
+taken before. ``in_ready`` is computed from registers alone, so it is low
+during that cycle whenever the window is full and the request pipeline is
+occupied, even when the box would have folded.
+
+ev_box is high in the cycle after the edge that writes a box into the window,
+and ev_fold in the same cycle when that write was a fold. A box dropped by a
+purge raises neither.
+
+Opening order and age
+^^^^^^^^^^^^^^^^^^^^^
+
+Entries leave the window only in the order in which they opened, whether they
+leave because the window is full, by age or by flush. The unit keeps a list
+of entry indices in opening order, so the oldest entry is always the head of
+the list and no search over the entries is needed.
+
+A free-running 18-bit cycle counter gives the opening cycle ``N``. The entry
+stores ``N + limit x 1024`` as its deadline and sets its due flag in the cycle
+in which the counter equals the deadline. The flag stays set until the entry
+is evicted, so a long stall of the request pipeline cannot hide an expired
+entry. The largest limit, 255 x 1,024 cycles, is below the counter's range of
+262,144. Because every entry gets the same limit, deadlines fall in opening
+order and only the head's due flag is needed for the eviction decision. An
+entry that becomes due is evicted no earlier than ``limit x 1024 + 1`` cycles
+after it opened. It is evicted later when the request pipeline is full or when
+the loop is in its select cycle, because age evictions are not made in that
+cycle.
+
+An age eviction made while a box is in the loop is seen by that box. Its fold
+flags are masked with the current valid bits in the select cycle, so it neither
+folds into the evicted entry nor finds the window full.
+
+Flush
+^^^^^
+
+The flush pulse sets a flushing state, which lowers ``in_ready``. A box taken at
+the edge that samples the pulse, or earlier, completes its update first. Once
+the loop is empty, the head of the opening list is evicted whenever the
+request pipeline has a free stage, until the window is empty. The flushing
+state then ends and ``in_ready`` rises. A flush with an empty window and an
+empty loop lowers ``in_ready`` for one cycle and has no other effect.
+
+Level and source region
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The evicted entry passes through two stages before it is offered on
+``out_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - level
+     - Spans ``x1 - x0`` and ``y1 - y0`` of the head entry. The level is the
+       smallest ``L`` at which the OR of both spans, shifted right by
+       ``7 + L``, is 0, which is the rule ``ceil(w / 2^L) <= 128`` for both
+       sides. Oversize when ``L`` is not below the camera's LEVELS.
+       ``img_w - 1`` and ``img_h - 1`` of the camera.
+   * - request
+     - ``sw = (span >> L) + 1``, and
+       ``sx = min(x0 >> L, ((img_w - 1) >> L) - (span >> L))``, which equals
+       ``ceil(W / 2^L) - sw``. The same for ``y``. TUSER fields with box width
+       and height ``span + 1`` and start and error at 0.
+
+A stage counts as free when either the level stage or the request register is
+empty. Both are registers, so the decision to evict never depends on
+``out_ready`` in the same cycle. The request holds its value while
+``out_valid`` is high and ``out_ready`` is low.
+
+Purge
+^^^^^
+
+While purge is high the window, the opening list, the loop, the flushing state
+and both request stages are cleared, ``in_ready`` is low and ``out_valid`` is
+low. Nothing is evicted. A box whose update would fall on or after the first
+edge of the purge is dropped.
+
+Busy
+^^^^
+
+``busy[c]`` is high while camera ``c`` has a valid entry, a box in the loop or a
+request in either request stage. It is formed from registers only, with no
+gap when a box moves from the box unit into the loop or a request moves to
+fetch.
+
+Clock gating
+^^^^^^^^^^^^
+
+Each entry has three gated clocks: the open fields, the corners (open or
+fold) and the threshold (open or the union write). The per-entry compare
+registers have one gate for the first cycle of the loop and one for the
+overlap area, which opens only for candidate entries. The box register, the
+box threshold, the fold select, the opening list and each request stage have
+their own gate. The valid and due flags and the control state run on the free
+clock because they are reset.

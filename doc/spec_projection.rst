@@ -1,0 +1,198 @@
+Projection arithmetic
+---------------------
+
+The projection unit forms the three rows of ``P x [x y z 1]`` exactly, normalizes
+the depth row to a mantissa and an exponent, takes the reciprocal of the mantissa
+by a table seed and one Newton-Raphson step, and scales ``U``, ``V`` and the two
+box sizes by that reciprocal. The word lengths below were fixed by running the
+bit-exact model against the floating-point projection over the input range of
+this section. ``project_fixed`` in ``model/projection.py`` is the reference for
+every bit, and the RTL matches it exactly.
+
+Formats
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Bits used by the datapath
+   * - P[0][j], P[1][j], j = 0 to 2
+     - signed Q17.14, pixels per meter
+     - 27:6, range -8192 to 8192
+   * - P[0][3], P[1][3]
+     - signed Q17.14, pixels
+     - 31:6
+   * - P[2][j], j = 0 to 2
+     - signed Q5.26, no unit
+     - 27:6, range -2 to 2
+   * - P[2][3]
+     - signed Q5.26, meters
+     - 31:6
+   * - x, y, z
+     - signed Q9.7, meters
+     - all
+   * - fx, fy
+     - unsigned Q12.4, pixels
+     - all
+   * - class width and height
+     - unsigned Q8.8, meters
+     - all
+   * - near plane
+     - unsigned Q9.7, meters
+     - all
+
+The datapath does not use bits 5:0 of any coefficient, nor bits 31:28 of
+columns 0 to 2, so the register file needs to keep only the used bits. A
+rotation column of rows 0 and 1 holds ``fx r0j + cx r2j``, which is below 5,800
+in magnitude for any focal length and principal point on a 4,096-pixel image.
+
+Arithmetic
+^^^^^^^^^^
+
+#. The row sums ``U``, ``V`` and ``D`` are exact 40-bit values with 15, 15 and
+   27 fraction bits. The multipliers are unsigned, with the signed operands
+   offset by half their range and the offsets removed in the sum.
+#. The pair is rejected when ``D <= NEAR x 2^20``. This compare is exact.
+#. ``D`` is written as ``m x 2^e`` with ``e`` the position of its highest set
+   bit and ``m`` truncated to 17 bits (16 fraction bits).
+#. The seed ``t`` is read from a 256-entry table indexed by the 8 fraction bits
+   below the highest set bit. Entry ``i`` is ``round(2^19 / (513 + 2i))``, the
+   reciprocal at the middle of its interval, in 10 fraction bits.
+#. One Newton-Raphson step gives ``r = t + t (1 - m t)``, with ``1 - m t``
+   truncated to 17 fraction bits and the correction ``t (1 - m t)`` floored to
+   17 fraction bits. ``|1 - m t|`` is at most 311 x 2^-17 over every mantissa,
+   which the RTL relies on to keep only 10 bits of it.
+#. ``U x 2^(17 - e)`` is floored to an 18-bit word with 5 fraction bits. A
+   negative value, or one of 2^18 or more, means that the point is off the
+   image. Then ``u = floor(Un x r / 2^22)``, and ``v`` the same way.
+#. The class size times the focal length (32 bits, 12 fraction bits) is
+   scaled by ``2^(19 - e)`` and floored to a 17-bit word with 4 fraction bits,
+   which saturates the size to 4,096 when it overflows. The size is the product
+   with ``r``, rounded half up at 21 fraction bits and clamped to 1 to 4,096.
+
+Every other truncation is a floor. Because ``r`` differs from ``1 / m`` by up
+to 2^-15.87 relative, a coordinate that falls within about 0.1 pixel of a pixel
+boundary, the near plane or the image edge can land on the other side of it
+than in the floating-point model.
+
+Input range
+^^^^^^^^^^^
+
+The error figure below holds over this range, which covers the front, side and
+rear cameras of a car and its radar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Range
+   * - image width
+     - 320 to 4,096 pixels, height from half the width to the width
+   * - horizontal field of view
+     - 30 to 150 degrees, with fx below 4,095 pixels
+   * - fy
+     - within 2% of fx
+   * - principal point
+     - within 3% of the image centre
+   * - camera rotation
+     - any yaw, pitch and roll within 30 degrees
+   * - camera centre
+     - within 5 m of the radar
+   * - near plane
+     - 0.25 to 4 m
+   * - depth
+     - from the near plane to 256 m
+   * - class size
+     - 0.1 to 32 m
+
+Accuracy
+^^^^^^^^
+
+The study ``python3 model/wordlength.py`` draws 400 cameras and 400 detections
+for each over the input range, a quarter of them within two pixels of an image
+edge and a third just beyond the near plane. The matrix is composed in floating
+point and rounded to its registers, so the figure includes the coefficient
+formats. The error is the distance between the fixed-point value before its
+final floor or rounding and the floating-point value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Worst error (pixels)
+   * - u
+     - 0.0709
+   * - v
+     - 0.0658
+   * - box width
+     - 0.0848
+   * - box height
+     - 0.0806
+
+The worst error is 0.0848 pixel, which leaves a margin of 0.165 pixel against
+the 0.25 pixel requirement. The reciprocal's relative error, checked over all
+2^16 mantissas, is at most 2^-15.87. Each word length one bit shorter raises the
+worst error as follows, so none of them is longer than it must be for this
+margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word length shortened by one bit
+     - Worst error (pixels)
+   * - coefficients (lowest used bit 7)
+     - 0.153
+   * - mantissa (16 bits)
+     - 0.127
+   * - seed index (7 bits)
+     - 0.121
+   * - seed (9 bits)
+     - 0.098
+   * - reciprocal (16 bits)
+     - 0.138
+   * - coordinate guard (4 bits)
+     - 0.086
+   * - size guard (3 bits)
+     - 0.146
+
+Pipeline
+^^^^^^^^
+
+The unit takes a pair at most every third cycle. The three multipliers of the
+row sums and the other reused units serve one pair over three consecutive
+cycles, and the next pair reaches them three cycles later. A pair takes 11
+cycles from acceptance to the box register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after acceptance
+     - Work
+   * - 0 to 2
+     - products of the depth, u and v rows
+   * - 1 to 3
+     - row sums
+   * - 2
+     - near-plane compare, normalization, class size times fx
+   * - 3
+     - seed lookup, class size times fy
+   * - 4 to 6
+     - Newton-Raphson step
+   * - 5, 6
+     - scaling of u and width, then v and height
+   * - 7, 8
+     - products with ``r``: u and v, then width and height
+   * - 8
+     - off-image test
+   * - 9
+     - size rounding and clamps
+   * - 10
+     - box corners, box register
+
+The whole pipeline stops together while the box register holds a box that
+merge has not taken and another box is due, so no reused unit ever sees two
+pairs at once and no box is lost. ``busy`` has a bit set for every camera with
+a pair in the pipeline or a box in the box register. A purge clears every
+stage and the box register, and pairs cleared this way are not counted.

@@ -1,0 +1,196 @@
+"""Word lengths of the projection datapath against the floating-point model.
+
+Cameras and detections are drawn over the input range of the specification,
+the matrix is composed in floating point and rounded to its registers, and
+the bit-exact model is compared with the unrounded projection. Run from the
+repository root: python3 model/wordlength.py
+"""
+
+import math
+import random
+import sys
+
+import numpy as np
+
+import projection
+from projection import FORMATS
+
+REQUIREMENT = 0.25
+CAMERAS = 400
+PAIRS = 400
+
+# input range
+IMAGE = (320, 4096)
+FIELD_OF_VIEW = (30.0, 150.0)
+PITCH = 30.0
+ROLL = 30.0
+OFFSET = 5.0
+NEAR = (0.25, 4.0)
+FAR = 256.0
+CLASS_SIZE = (0.1, 32.0)
+
+
+def rotation(yaw, pitch, roll):
+    cy, sy = math.cos(yaw), math.sin(yaw)
+    cp, sp = math.cos(pitch), math.sin(pitch)
+    cr, sr = math.cos(roll), math.sin(roll)
+    forward = np.array([cp * cy, cp * sy, -sp])
+    right = np.array([sy, -cy, 0.0])
+    down = np.cross(forward, right)
+    right, down = cr * right + sr * down, cr * down - sr * right
+    return np.array([right, down, forward])
+
+
+def random_camera(rng, index):
+    while True:
+        width = rng.randint(*IMAGE)
+        height = rng.randint(max(IMAGE[0] // 2, width // 2), width)
+        angle = math.radians(rng.uniform(*FIELD_OF_VIEW))
+        fx = width / 2 / math.tan(angle / 2)
+        fy = fx * rng.uniform(0.98, 1.02)
+        if fx < 4095 and fy < 4095:
+            break
+    fx_code = round(fx * 16)
+    fy_code = round(fy * 16)
+    cx = width / 2 * rng.uniform(0.97, 1.03)
+    cy = height / 2 * rng.uniform(0.97, 1.03)
+    axes = rotation(rng.uniform(0, 2 * math.pi), math.radians(rng.uniform(-PITCH, PITCH)),
+                    math.radians(rng.uniform(-ROLL, ROLL)))
+    while True:
+        centre = np.array([rng.uniform(-OFFSET, OFFSET) for _ in range(3)])
+        if np.linalg.norm(centre) <= OFFSET:
+            break
+    intrinsics = np.array([[fx_code / 16, 0, cx], [0, fy_code / 16, cy], [0, 0, 1]])
+    extrinsics = np.hstack([axes, (-axes @ centre)[:, None]])
+    matrix = intrinsics @ extrinsics
+    near = rng.uniform(*NEAR)
+    registers = {"index": index, "p": projection.matrix_registers(matrix.tolist()),
+                 "img_w": width, "img_h": height, "fx": fx_code, "fy": fy_code,
+                 "near": round(near * 128)}
+    geometry = {"matrix": matrix, "axes": axes, "centre": centre, "cx": cx, "cy": cy,
+                "fx": fx_code / 16, "fy": fy_code / 16}
+    return registers, geometry
+
+
+def pick(rng, limit):
+    # a quarter of the coordinates within two pixels of an image edge
+    if rng.random() < 0.25:
+        return rng.choice([rng.uniform(-2, 2), rng.uniform(limit - 2, limit + 2)])
+    return rng.uniform(0, limit)
+
+
+def random_detection(rng, cam, geometry):
+    near = cam["near"] / 128
+    while True:
+        u = pick(rng, cam["img_w"])
+        v = pick(rng, cam["img_h"])
+        draw = rng.random()
+        if draw < 0.3:
+            depth = near * rng.uniform(1.0, 1.05)
+        elif draw < 0.5:
+            depth = rng.uniform(FAR / 2, FAR)
+        else:
+            depth = near * (FAR / near) ** rng.random()
+        ray = np.array([(u - geometry["cx"]) / geometry["fx"], (v - geometry["cy"]) / geometry["fy"], 1.0])
+        point = geometry["centre"] + geometry["axes"].T @ (ray * depth)
+        code = [round(value * 128) for value in point]
+        if all(-32768 <= value < 32768 for value in code):
+            return {"x": code[0], "y": code[1], "z": code[2], "cls": rng.randrange(16), "id": 0}
+
+
+def random_classes(rng):
+    return [round(rng.uniform(*CLASS_SIZE) * 256) | round(rng.uniform(*CLASS_SIZE) * 256) << 16
+            for _ in range(16)]
+
+
+def draw(seed=1):
+    rng = random.Random(seed)
+    pairs = []
+    for index in range(CAMERAS):
+        cam, geometry = random_camera(rng, index % 4)
+        classes = random_classes(rng)
+        for _ in range(PAIRS):
+            pairs.append((random_detection(rng, cam, geometry), cam, geometry, classes))
+    return pairs
+
+
+def worst_error(pairs, fmt, seed):
+    worst = {"u": 0.0, "v": 0.0, "w": 0.0, "h": 0.0}
+    for det, cam, geometry, classes in pairs:
+        terms = projection.fixed_terms(det, cam, classes, fmt, seed)
+        point = np.array([det["x"], det["y"], det["z"]]) / 128
+        exact = geometry["matrix"] @ np.append(point, 1.0)
+        depth = exact[2]
+        if terms["behind"] or depth <= cam["near"] / 128:
+            continue
+        for name, full, value in (("u", terms["u_full"], exact[0] / depth), ("v", terms["v_full"], exact[1] / depth)):
+            if full is not None:
+                worst[name] = max(worst[name], abs(full / (1 << terms["coord_frac"]) - value))
+        if terms["off_image"]:
+            continue
+        size = classes[det["cls"]]
+        for name, full, value in (("w", terms["w_full"], (size & 0xFFFF) / 256 * geometry["fx"] / depth),
+                                  ("h", terms["h_full"], (size >> 16) / 256 * geometry["fy"] / depth)):
+            if full is not None and value < projection.SIZE_LIMIT:
+                worst[name] = max(worst[name], abs(full / (1 << terms["size_frac"]) - value))
+    return worst
+
+
+def reciprocal_error(fmt, seed):
+    # every mantissa: worst relative error of r against 1/m, and the largest r
+    frac = fmt.mantissa - 1
+    mantissa = np.arange(1 << frac, 1 << frac + 1, dtype=np.int64)
+    index = (mantissa >> (frac - fmt.seed_index)) & ((1 << fmt.seed_index) - 1)
+    first = np.array(seed, dtype=np.int64)[index]
+    error_frac = fmt.recip + fmt.error_guard
+    product = (mantissa * first) >> (frac + fmt.seed - error_frac)
+    error = (1 << error_frac) - product
+    recip = (first << (fmt.recip - fmt.seed)) + ((first * error) >> (fmt.seed + fmt.error_guard))
+    relative = np.abs(recip / (1 << fmt.recip) * (mantissa / (1 << frac)) - 1)
+    check = projection.reciprocal(int(mantissa[12345]), fmt, seed)
+    assert check == recip[12345]
+    return relative.max(), int(recip.max()), int(np.abs(error).max())
+
+
+def evaluate(pairs, fmt):
+    seed = projection.seed_table(fmt)
+    relative, largest, error = reciprocal_error(fmt, seed)
+    worst = worst_error(pairs, fmt, seed)
+    return worst, relative, largest, error
+
+
+def report(label, result):
+    worst, relative, largest, error = result
+    figure = max(worst.values())
+    print(f"{label:<28} u {worst['u']:.4f}  v {worst['v']:.4f}  w {worst['w']:.4f}  h {worst['h']:.4f}"
+          f"  recip {math.log2(relative):6.2f}  worst {figure:.4f} px")
+    return figure
+
+
+def main():
+    pairs = draw()
+    print(f"{len(pairs)} pairs over {CAMERAS} cameras")
+    result = evaluate(pairs, FORMATS)
+    worst, relative, largest, error = result
+    figure = report("chosen", result)
+    if largest >> FORMATS.recip:
+        sys.exit("reciprocal reaches 1.0 and overflows its word")
+    # the RTL keeps ten bits of 1 - m t
+    if error >= 1 << 9:
+        sys.exit("1 - m t needs more than ten bits")
+    print(f"largest reciprocal {largest:#x}, largest |1 - m t| {error:#x}")
+
+    # each word length one bit shorter
+    shorter = [("coef_low", 1), ("mantissa", -1), ("seed_index", -1), ("seed", -1), ("recip", -1),
+               ("coord_guard", -1), ("size_guard", -1)]
+    for name, step in shorter:
+        fmt = FORMATS._replace(**{name: getattr(FORMATS, name) + step})
+        report(f"{name} {getattr(fmt, name)}", evaluate(pairs, fmt))
+
+    print(f"worst error {figure:.4f} px, margin {REQUIREMENT - figure:.4f} px against {REQUIREMENT} px")
+    if figure >= REQUIREMENT:
+        sys.exit("requirement missed")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,386 @@
+module rcg_fetch_realign
+  import rcg_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               crop_push,
+  input  logic               crop_buf,
+  input  logic [3:0]         crop_offset,
+  input  logic [3:0]         crop_stride,
+  input  tile_t              crop_tile,
+  input  logic               crop_done,
+  input  logic [10:0]        crop_beats,
+  output logic               slot_free,
+  input  logic               rel_valid,
+  input  logic               rel_buf,
+  output logic [1:0]         owned,
+  input  logic               m_axi_rvalid,
+  output logic               m_axi_rready,
+  input  logic [127:0]       m_axi_rdata,
+  input  logic [1:0]         m_axi_rresp,
+  input  logic               m_axi_rlast,
+  output logic               burst_done,
+  output logic               wr_en,
+  output logic               wr_buf,
+  output logic [1:0]         wr_bank,
+  output logic [7:0]         wr_addr,
+  output logic [127:0]       wr_data,
+  output logic               tile_valid,
+  input  logic               tile_ready,
+  output logic               tile_buf,
+  output tile_t              tile,
+  output logic [CAMERAS-1:0] busy
+);
+
+  typedef struct packed {
+    logic        buffer;
+    logic [3:0]  offset;
+    logic [3:0]  stride;
+    logic        known;
+    logic [10:0] beats;
+    tile_t       tile;
+  } crop_t;
+
+  typedef struct packed {
+    logic         buffer;
+    logic [1:0]   bank;
+    logic [7:0]   addr;
+    logic [127:0] data;
+  } word_t;
+
+  crop_t [1:0]  crop;
+  logic [1:0]   count;
+  logic [1:0]   slot;
+  logic         head_valid;
+  logic         pop;
+
+  logic         rready_q;
+  logic         beat_valid_q;
+  logic [127:0] beat_data_q;
+  logic [1:0]   beat_resp_q;
+  logic         beat_last_q;
+
+  logic [6:0]   row;
+  logic [3:0]   beat;
+  logic [10:0]  processed;
+  logic         error;
+  logic [127:0] held;
+  logic [1:0]   own;
+
+  logic         step;
+  logic [3:0]   offset;
+  logic [3:0]   next_offset;
+  logic [7:0]   next_width;
+  logic [7:0]   next_height;
+  logic [6:0]   next_row;
+  logic [8:0]   row_end_byte;
+  logic [3:0]   row_words;
+  logic [3:0]   last_beat;
+  logic         row_tail;
+  logic         row_aligned;
+  logic         row_last;
+  logic         beat_last;
+  logic         beat_error;
+  logic [3:0]   shift_offset;
+  logic [255:0] pair;
+  logic [127:0] pair_shifted;
+  logic         primary_valid;
+  logic         extra_valid;
+  logic [3:0]   extra_offset;
+  logic         extra_buffer;
+  logic [1:0]   extra_bank;
+  logic [7:0]   extra_addr;
+  word_t        primary;
+  word_t        extra;
+  word_t        skid;
+  logic         skid_valid;
+  word_t        write;
+
+  logic [10:0]  left;
+  logic         beyond;
+  logic         last_possible;
+  logic         head_owned;
+  logic [1:0]   pending;
+  logic         tile_valid_q;
+  logic         tile_busy;
+
+  // R port registers
+  assign m_axi_rready = rready_q & rst_n;
+
+  always_ff @(posedge clk) begin
+    beat_data_q <= m_axi_rdata;
+    beat_resp_q <= m_axi_rresp;
+    beat_last_q <= m_axi_rlast;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid_q <= 1'b0;
+    end else begin
+      beat_valid_q <= m_axi_rvalid & m_axi_rready;
+    end
+  end
+
+  assign burst_done = beat_valid_q & beat_last_q;
+
+  // crops in flight, entry 0 is the one being written
+  assign head_valid = count != 2'd0;
+  assign slot_free = count != 2'd2;
+  assign slot = count - {1'b0, pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 2'd0;
+    end else begin
+      count <= slot + {1'b0, crop_push};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (crop_push && slot == 2'd0) begin
+      crop[0].buffer <= crop_buf;
+      crop[0].offset <= crop_offset;
+      crop[0].stride <= crop_stride;
+      crop[0].tile <= crop_tile;
+    end else if (pop) begin
+      crop[0].buffer <= crop[1].buffer;
+      crop[0].offset <= crop[1].offset;
+      crop[0].stride <= crop[1].stride;
+      crop[0].tile <= crop[1].tile;
+    end else if (step && beat_last) begin
+      crop[0].offset <= offset + crop[0].stride;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (crop_push && slot == 2'd1) begin
+      crop[1].buffer <= crop_buf;
+      crop[1].offset <= crop_offset;
+      crop[1].stride <= crop_stride;
+      crop[1].tile <= crop_tile;
+    end
+  end
+
+  // beat total arrives when the last burst of the crop is queued
+  always_ff @(posedge clk) begin
+    if (crop_push && slot == 2'd0) begin
+      crop[0].known <= 1'b0;
+    end else if (crop_done && slot == 2'd1) begin
+      crop[0].known <= 1'b1;
+      crop[0].beats <= crop_beats;
+    end else if (pop) begin
+      crop[0].known <= crop[1].known;
+      crop[0].beats <= crop[1].beats;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (crop_push && slot == 2'd1) begin
+      crop[1].known <= 1'b0;
+    end else if (crop_done && slot == 2'd2) begin
+      crop[1].known <= 1'b1;
+      crop[1].beats <= crop_beats;
+    end
+  end
+
+  // realigner
+  assign step = beat_valid_q & head_valid;
+  assign offset = crop[0].offset;
+  assign beat_last = beat == last_beat;
+  assign beat_error = beat_resp_q != 2'b00;
+  assign pop = step & beat_last & row_last;
+
+  // row figures for the next row, registered so the write select stays short
+  always_comb begin
+    if (crop_push && slot == 2'd0) begin
+      next_offset = crop_offset;
+      next_width = crop_tile.src_w;
+      next_height = crop_tile.src_h;
+      next_row = 7'd0;
+    end else if (pop) begin
+      next_offset = crop[1].offset;
+      next_width = crop[1].tile.src_w;
+      next_height = crop[1].tile.src_h;
+      next_row = 7'd0;
+    end else if (step && beat_last) begin
+      next_offset = offset + crop[0].stride;
+      next_width = crop[0].tile.src_w;
+      next_height = crop[0].tile.src_h;
+      next_row = row + 7'd1;
+    end else begin
+      next_offset = offset;
+      next_width = crop[0].tile.src_w;
+      next_height = crop[0].tile.src_h;
+      next_row = row;
+    end
+  end
+
+  assign row_end_byte = {5'd0, next_offset} + {1'b0, next_width} + 9'd15;
+  assign row_words = 4'((9'(next_width) + 9'd15) >> 4);
+
+  always_ff @(posedge clk) begin
+    last_beat <= 4'(row_end_byte[8:4] - 5'd1);
+    row_tail <= (next_offset != 4'd0) & ({1'b0, row_words} == row_end_byte[8:4]);
+    row_aligned <= next_offset == 4'd0;
+    row_last <= next_row == 7'(next_height - 8'd1);
+  end
+
+  // word k of a row is formed when beat k+1 arrives, or from beat k alone
+  // when the row is aligned. When the last word lies in the last beat, it is
+  // formed one cycle later from the held beat, so one shifter serves both.
+  assign primary_valid = step & (row_aligned | (beat != 4'd0));
+  assign shift_offset = extra_valid ? extra_offset : offset;
+  assign pair = {beat_data_q, held};
+  assign pair_shifted = pair[{1'b0, shift_offset, 3'd0} +: 128];
+
+  assign primary.buffer = crop[0].buffer;
+  assign primary.bank = row_aligned ? {row[0], beat[0]} : {row[0], ~beat[0]};
+  assign primary.addr = row_aligned ? {row[6:1], beat[2:1]} : {row[6:1], 2'((beat - 4'd1) >> 1)};
+  assign primary.data = row_aligned ? beat_data_q : pair_shifted;
+
+  assign extra.buffer = extra_buffer;
+  assign extra.bank = extra_bank;
+  assign extra.addr = extra_addr;
+  assign extra.data = pair_shifted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      extra_valid <= 1'b0;
+    end else begin
+      extra_valid <= step & row_tail & beat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step) begin
+      held <= beat_data_q;
+      extra_offset <= offset;
+      extra_buffer <= crop[0].buffer;
+      extra_bank <= {row[0], beat[0]};
+      extra_addr <= {row[6:1], beat[2:1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pop) begin
+      row <= 7'd0;
+      beat <= 4'd0;
+      processed <= 11'd0;
+      error <= 1'b0;
+    end else if (step) begin
+      row <= beat_last ? row + 7'd1 : row;
+      beat <= beat_last ? 4'd0 : beat + 4'd1;
+      processed <= processed + 11'd1;
+      error <= error | beat_error;
+    end
+  end
+
+  // buffer writes, oldest first, with one word of skid
+  always_comb begin
+    if (skid_valid) begin
+      write = skid;
+    end else if (extra_valid) begin
+      write = extra;
+    end else begin
+      write = primary;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_en <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      wr_en <= skid_valid | extra_valid | primary_valid;
+      skid_valid <= (skid_valid & (extra_valid | primary_valid)) | (extra_valid & primary_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_buf <= write.buffer;
+    wr_bank <= write.bank;
+    wr_addr <= write.addr;
+    wr_data <= write.data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_valid && extra_valid) begin
+      skid <= extra;
+    end else if (primary_valid) begin
+      skid <= primary;
+    end
+  end
+
+  // ownership: from release to the crop's last beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own <= 2'b11;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (pop && crop[0].buffer == 1'(b)) begin
+          own[b] <= 1'b0;
+        end else if (rel_valid && rel_buf == 1'(b)) begin
+          own[b] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign owned = own;
+
+  // ready for the beat after next
+  // A beat may be arriving in this cycle unseen, so rready_q counts it whenever
+  // it is high. Near the end of a crop rready falls, so no beat of the next
+  // crop is taken before its own buffer check, and the last beat waits for
+  // a free tile register.
+  assign left = crop[0].beats - processed - {10'd0, beat_valid_q};
+  assign beyond = crop[0].known & (left <= {10'd0, rready_q});
+  assign last_possible = crop[0].known & (left <= {9'd0, rready_q, ~rready_q});
+  assign head_owned = own[crop[0].buffer] | (rel_valid & (rel_buf == crop[0].buffer));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rready_q <= 1'b0;
+    end else begin
+      rready_q <= head_valid & head_owned & ~beyond & ~(last_possible & tile_busy);
+    end
+  end
+
+  // hand-over three cycles after the last beat, when its last word is written
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 2'b00;
+      tile_valid_q <= 1'b0;
+    end else begin
+      pending <= {pending[0], pop};
+      tile_valid_q <= pending[1] | (tile_valid_q & ~tile_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      tile_buf <= crop[0].buffer;
+      tile.src_w <= crop[0].tile.src_w;
+      tile.src_h <= crop[0].tile.src_h;
+      tile.user <= crop[0].tile.user;
+      tile.user.error <= error | beat_error;
+    end
+  end
+
+  assign tile_valid = tile_valid_q;
+  assign tile_busy = pending[0] | pending[1] | tile_valid_q;
+
+  always_comb begin
+    busy = '0;
+    if (count != 2'd0) begin
+      busy[crop[0].tile.user.cam] = 1'b1;
+    end
+    if (count == 2'd2) begin
+      busy[crop[1].tile.user.cam] = 1'b1;
+    end
+    if (tile_busy) begin
+      busy[tile.user.cam] = 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,25 @@
+module rcg_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  // asserted at once, released on the second edge
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      first_stage <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // the tester drives the reset port directly in scan modes
+  assign rst_n_out = test_mode ? rst_n_in : second_stage;
+
+endmodule
