@@ -200,8 +200,8 @@ module rcg_fetch_ar
   end
 
   // AR port register with a skid entry
-  // m_axi_arready selects only what the port register loads next, and the
-  // generator sees the registered skid state.
+  // m_axi_arready only selects what the port register loads next; the
+  // generator sees the registered skid state
   assign taken = m_axi_arvalid & m_axi_arready;
 
   always_ff @(posedge clk) begin

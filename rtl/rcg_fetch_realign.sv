@@ -225,9 +225,8 @@ module rcg_fetch_realign
     row_last <= next_row == 7'(next_height - 8'd1);
   end
 
-  // word k of a row is formed when beat k+1 arrives, or from beat k alone
-  // when the row is aligned. When the last word lies in the last beat, it is
-  // formed one cycle later from the held beat, so one shifter serves both.
+  // a row's last word that lies wholly in its last beat is formed a cycle
+  // later from the held beat, so one shifter serves both words
   assign primary_valid = step & (row_aligned | (beat != 4'd0));
   assign shift_offset = extra_valid ? extra_offset : offset;
   assign pair = {beat_data_q, held};
@@ -329,10 +328,9 @@ module rcg_fetch_realign
   assign owned = own;
 
   // ready for the beat after next
-  // A beat may be arriving in this cycle unseen, so rready_q counts it whenever
-  // it is high. Near the end of a crop rready falls, so no beat of the next
-  // crop is taken before its own buffer check, and the last beat waits for
-  // a free tile register.
+  // a beat may be arriving in this cycle unseen, so rready_q counts it when
+  // high; near a crop's end rready falls, so the next crop's beats are checked
+  // against their own buffer and the last beat waits for a free tile register
   assign left = crop[0].beats - processed - {10'd0, beat_valid_q};
   assign beyond = crop[0].known & (left <= {10'd0, rready_q});
   assign last_possible = crop[0].known & (left <= {9'd0, rready_q, ~rready_q});

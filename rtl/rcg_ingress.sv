@@ -17,7 +17,7 @@ module rcg_ingress
 
   localparam int DEPTH = 16;
 
-  // rdr side: one-hot state, hold on own reset, stopped while the core side stops
+  // rdr side, one-hot state
   logic       rdr_hold;
   logic       rdr_stopped;
   logic       rdr_run;
@@ -36,7 +36,7 @@ module rcg_ingress
   logic [4:0] rptr_seen;
   logic [5:0] used_next;
 
-  // core side: one-hot state
+  // core side, one-hot state
   logic       core_stop;
   logic       core_release;
   logic       core_run;
@@ -89,9 +89,8 @@ module rcg_ingress
   end
 
   // write pointer
-  // No reset: the pointer is held through rdr_rst_n and cleared only once
-  // the core side has stopped reading, so its Gray code never jumps under a
-  // running reader.
+  // no reset here: the pointer is held through rdr_rst_n and cleared only
+  // after the core side has stopped, so a running reader never sees it jump
   assign wptr_inc = wptr + 5'd1;
   assign wptr_next = rdr_clear ? 5'd0 : (rdr_write ? wptr_inc : wptr);
 
@@ -123,8 +122,7 @@ module rcg_ingress
   );
 
   // ready for the word after next
-  // A word may be taken in the current cycle without being known yet, so
-  // ready_q counts it whenever it is high.
+  // a word may be taken in this cycle unseen, so ready_q counts it when high
   assign used_next = {1'b0, wptr_next - rptr_seen} + {5'd0, ready_q};
 
   always_ff @(posedge rdr_clk) begin

@@ -40,7 +40,9 @@ module rcg_merge
   logic [ENTRIES-1:0]                    valid;
   logic [ENTRIES-1:0]                    due;
   box_t [ENTRIES-1:0]                    entry;
-  logic [ENTRIES-1:0][23:0]              threshold;
+  logic [ENTRIES-1:0][23:0]              threshold_sum;
+  logic [ENTRIES-1:0][23:0]              threshold_carry;
+  logic [ENTRIES-1:0]                    threshold_low;
   logic [ENTRIES-1:0]                    fold;
   logic [ENTRIES-1:0][COORD_W-1:0]       union_x0;
   logic [ENTRIES-1:0][COORD_W-1:0]       union_y0;
@@ -49,8 +51,13 @@ module rcg_merge
   logic [ENTRIES-1:0]                    open;
   logic [ENTRIES-1:0]                    fold_write;
   logic [ENTRIES-1:0]                    evict;
-  logic [ENTRIES-1:0]                    area_write;
-  logic [23:0]                           union_threshold;
+  logic [ENTRIES-1:0]                    threshold_write;
+  logic [23:0]                           union_sum;
+  logic [23:0]                           union_carry;
+  logic                                  union_low;
+  logic [23:0]                           next_sum;
+  logic [23:0]                           next_carry;
+  logic                                  next_low;
   logic [17:0]                           now;
   logic [17:0]                           deadline;
   logic                                  age_on;
@@ -107,19 +114,25 @@ module rcg_merge
 
   // area threshold of the new box
   logic        box_threshold_clk;
-  logic [23:0] box_threshold_next;
-  logic [23:0] box_threshold;
+  logic [23:0] box_area_sum;
+  logic [23:0] box_area_carry;
+  logic        box_area_low;
+  logic [23:0] box_sum;
+  logic [23:0] box_carry;
+  logic        box_low;
 
   rcg_merge_area u_box_area (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .load      (step_overlap),
-    .fraction  (core_cfg.fold_frac),
-    .x0        (box_q.x0),
-    .y0        (box_q.y0),
-    .x1        (box_q.x1),
-    .y1        (box_q.y1),
-    .threshold (box_threshold_next)
+    .clk             (clk),
+    .test_mode       (test_mode),
+    .load            (step_overlap),
+    .fraction        (core_cfg.fold_frac),
+    .x0              (box_q.x0),
+    .y0              (box_q.y0),
+    .x1              (box_q.x1),
+    .y1              (box_q.y1),
+    .threshold_sum   (box_area_sum),
+    .threshold_carry (box_area_carry),
+    .threshold_low   (box_area_low)
   );
 
   rcg_clock_gate u_box_threshold_gate (
@@ -130,7 +143,9 @@ module rcg_merge
   );
 
   always_ff @(posedge box_threshold_clk) begin
-    box_threshold <= box_threshold_next;
+    box_sum <= box_area_sum;
+    box_carry <= box_area_carry;
+    box_low <= box_area_low;
   end
 
   // entries and their compares
@@ -141,10 +156,14 @@ module rcg_merge
       .load_overlap    (step_overlap),
       .load_product    (step_product),
       .box             (box_q),
-      .box_threshold   (box_threshold),
+      .box_sum         (box_sum),
+      .box_carry       (box_carry),
+      .box_low         (box_low),
       .entry_valid     (valid[k]),
       .entry           (entry[k]),
-      .entry_threshold (threshold[k]),
+      .entry_sum       (threshold_sum[k]),
+      .entry_carry     (threshold_carry[k]),
+      .entry_low       (threshold_low[k]),
       .fold            (fold[k]),
       .union_x0        (union_x0[k]),
       .union_y0        (union_y0[k]),
@@ -161,21 +180,24 @@ module rcg_merge
       .fold            (fold_write[k]),
       .fold_match      (fold[k]),
       .evict           (evict[k]),
-      .area_write      (area_write[k]),
+      .threshold_write (threshold_write[k]),
       .box             (box_q),
-      .box_threshold   (box_threshold),
       .deadline        (deadline),
       .union_x0        (union_x0[k]),
       .union_y0        (union_y0[k]),
       .union_x1        (union_x1[k]),
       .union_y1        (union_y1[k]),
-      .union_threshold (union_threshold),
+      .next_sum        (next_sum),
+      .next_carry      (next_carry),
+      .next_low        (next_low),
       .age_on          (age_on),
       .now             (now),
       .valid           (valid[k]),
       .due             (due[k]),
       .entry           (entry[k]),
-      .threshold       (threshold[k])
+      .threshold_sum   (threshold_sum[k]),
+      .threshold_carry (threshold_carry[k]),
+      .threshold_low   (threshold_low[k])
     );
   end
 
@@ -303,18 +325,24 @@ module rcg_merge
   end
 
   rcg_merge_area u_union_area (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .load      (union_load),
-    .fraction  (core_cfg.fold_frac),
-    .x0        (fold_x0),
-    .y0        (fold_y0),
-    .x1        (fold_x1),
-    .y1        (fold_y1),
-    .threshold (union_threshold)
+    .clk             (clk),
+    .test_mode       (test_mode),
+    .load            (union_load),
+    .fraction        (core_cfg.fold_frac),
+    .x0              (fold_x0),
+    .y0              (fold_y0),
+    .x1              (fold_x1),
+    .y1              (fold_y1),
+    .threshold_sum   (union_sum),
+    .threshold_carry (union_carry),
+    .threshold_low   (union_low)
   );
 
-  assign area_write = union_write ? fold_sel : '0;
+  // a union write never meets an open, which comes at least three cycles after the fold
+  assign threshold_write = union_write ? fold_sel : '0;
+  assign next_sum = union_write ? union_sum : box_sum;
+  assign next_carry = union_write ? union_carry : box_carry;
+  assign next_low = union_write ? union_low : box_low;
 
   // level and source region of the evicted entry
   logic [CAMERAS-1:0] request_busy;

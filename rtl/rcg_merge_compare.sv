@@ -6,10 +6,14 @@ module rcg_merge_compare
   input  logic               load_overlap,
   input  logic               load_product,
   input  box_t               box,
-  input  logic [23:0]        box_threshold,
+  input  logic [23:0]        box_sum,
+  input  logic [23:0]        box_carry,
+  input  logic               box_low,
   input  logic               entry_valid,
   input  box_t               entry,
-  input  logic [23:0]        entry_threshold,
+  input  logic [23:0]        entry_sum,
+  input  logic [23:0]        entry_carry,
+  input  logic               entry_low,
   output logic               fold,
   output logic [COORD_W-1:0] union_x0,
   output logic [COORD_W-1:0] union_y0,
@@ -18,14 +22,6 @@ module rcg_merge_compare
 );
 
   localparam int AREA_W = 2 * COORD_W;
-
-  function automatic logic [AREA_W-1:0] sum3(input logic [AREA_W-1:0] a, input logic [AREA_W-1:0] b, input logic [AREA_W-1:0] c);
-    return a ^ b ^ c;
-  endfunction
-
-  function automatic logic [AREA_W-1:0] carry3(input logic [AREA_W-1:0] a, input logic [AREA_W-1:0] b, input logic [AREA_W-1:0] c);
-    return {(a[AREA_W-2:0] & b[AREA_W-2:0]) | (a[AREA_W-2:0] & c[AREA_W-2:0]) | (b[AREA_W-2:0] & c[AREA_W-2:0]), 1'b0};
-  endfunction
 
   // overlap edges
   logic               keep_x0;
@@ -83,32 +79,25 @@ module rcg_merge_compare
   end
 
   // overlap - 1 = sw x sh + sw + sh, as partial products and both spans
-  localparam int ROWS = COORD_W + 2;
-  localparam int STAGES = 7;
-  localparam int STAGE_ROWS [STAGES] = '{ROWS, 10, 7, 5, 4, 3, 2};
-
-  logic [AREA_W-1:0] tree [STAGES][ROWS];
+  logic [COORD_W+1:0][AREA_W-1:0] rows;
+  logic [AREA_W-1:0]              tree_sum;
+  logic [AREA_W-1:0]              tree_carry;
 
   for (genvar j = 0; j < COORD_W; j++) begin : g_partial
-    assign tree[0][j] = AREA_W'(span_w_q & {COORD_W{span_h_q[j]}}) << j;
+    assign rows[j] = AREA_W'(span_w_q & {COORD_W{span_h_q[j]}}) << j;
   end
 
-  assign tree[0][COORD_W] = AREA_W'(span_w_q);
-  assign tree[0][COORD_W+1] = AREA_W'(span_h_q);
+  assign rows[COORD_W] = AREA_W'(span_w_q);
+  assign rows[COORD_W+1] = AREA_W'(span_h_q);
 
-  // 3:2 tree, rows taken three at a time and the rest passed down
-  for (genvar s = 0; s + 1 < STAGES; s++) begin : g_stage
-    localparam int GROUPS = STAGE_ROWS[s] / 3;
-
-    for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      assign tree[s+1][2*g] = sum3(tree[s][3*g], tree[s][3*g+1], tree[s][3*g+2]);
-      assign tree[s+1][2*g+1] = carry3(tree[s][3*g], tree[s][3*g+1], tree[s][3*g+2]);
-    end
-
-    for (genvar r = 3 * GROUPS; r < STAGE_ROWS[s]; r++) begin : g_pass
-      assign tree[s+1][r-GROUPS] = tree[s][r];
-    end
-  end
+  rcg_merge_tree #(
+    .ROWS  (COORD_W + 2),
+    .WIDTH (AREA_W)
+  ) u_tree (
+    .rows  (rows),
+    .sum   (tree_sum),
+    .carry (tree_carry)
+  );
 
   // overlap area in carry-save form, only where it can fold
   logic              product_clk;
@@ -123,23 +112,40 @@ module rcg_merge_compare
   );
 
   always_ff @(posedge product_clk) begin
-    sum_q <= tree[STAGES-1][0];
-    carry_q <= tree[STAGES-1][1];
+    sum_q <= tree_sum;
+    carry_q <= tree_carry;
   end
 
-  // overlap > threshold is sum + carry + ~threshold + 1 reaching 2^24
-  function automatic logic beats(input logic [AREA_W-1:0] sum, input logic [AREA_W-1:0] carry, input logic [AREA_W-1:0] threshold);
-    logic [AREA_W-1:0] row_sum;
-    logic [AREA_W-1:0] row_carry;
-    logic [AREA_W:0]   total;
-    row_sum = sum ^ carry ^ ~threshold;
-    row_carry = (sum & carry) | (sum & ~threshold) | (carry & ~threshold);
-    total = {1'b0, row_sum} + {1'b0, row_carry[AREA_W-2:0], 1'b1};
-    return total[AREA_W] | row_carry[AREA_W-1];
+  // the overlap beats a threshold t = ts + tc + low when sum + carry >= t, which
+  // is bit 25 of sum + carry + ~ts + ~tc + 2 - low
+  function automatic logic beats(input logic [AREA_W-1:0] threshold_sum, input logic [AREA_W-1:0] threshold_carry, input logic threshold_low);
+    logic [AREA_W+1:0] row_a;
+    logic [AREA_W+1:0] row_b;
+    logic [AREA_W+1:0] row_c;
+    logic [AREA_W+1:0] row_d;
+    logic [AREA_W+1:0] first_sum;
+    logic [AREA_W+1:0] first_carry;
+    logic [AREA_W+1:0] second_sum;
+    logic [AREA_W+1:0] second_carry;
+    logic [AREA_W+1:0] total;
+
+    row_a = {2'b00, sum_q};
+    row_b = {2'b00, carry_q};
+    row_c = {2'b00, ~threshold_sum};
+    row_d = {2'b00, ~threshold_carry};
+
+    first_sum = row_a ^ row_b ^ row_c;
+    first_carry = {(row_a[AREA_W:0] & row_b[AREA_W:0]) | (row_a[AREA_W:0] & row_c[AREA_W:0]) | (row_b[AREA_W:0] & row_c[AREA_W:0]), ~threshold_low};
+
+    second_sum = first_sum ^ first_carry ^ row_d;
+    second_carry = {(first_sum[AREA_W:0] & first_carry[AREA_W:0]) | (first_sum[AREA_W:0] & row_d[AREA_W:0]) | (first_carry[AREA_W:0] & row_d[AREA_W:0]), 1'b1};
+
+    total = second_sum + second_carry;
+    return total[AREA_W+1];
   endfunction
 
   // fold when the overlap beats either threshold
-  assign fold = candidate_q & entry_valid & (beats(sum_q, carry_q, entry_threshold) | beats(sum_q, carry_q, box_threshold));
+  assign fold = candidate_q & entry_valid & (beats(entry_sum, entry_carry, entry_low) | beats(box_sum, box_carry, box_low));
 
   // union corners
   assign union_x0 = keep_x0_q ? entry.x0 : box.x0;

@@ -9,21 +9,24 @@ module rcg_merge_entry
   input  logic               fold,
   input  logic               fold_match,
   input  logic               evict,
-  input  logic               area_write,
+  input  logic               threshold_write,
   input  box_t               box,
-  input  logic [23:0]        box_threshold,
   input  logic [17:0]        deadline,
   input  logic [COORD_W-1:0] union_x0,
   input  logic [COORD_W-1:0] union_y0,
   input  logic [COORD_W-1:0] union_x1,
   input  logic [COORD_W-1:0] union_y1,
-  input  logic [23:0]        union_threshold,
+  input  logic [23:0]        next_sum,
+  input  logic [23:0]        next_carry,
+  input  logic               next_low,
   input  logic               age_on,
   input  logic [17:0]        now,
   output logic               valid,
   output logic               due,
   output box_t               entry,
-  output logic [23:0]        threshold
+  output logic [23:0]        threshold_sum,
+  output logic [23:0]        threshold_carry,
+  output logic               threshold_low
 );
 
   // state
@@ -95,22 +98,20 @@ module rcg_merge_entry
     end
   end
 
-  // area threshold, two cycles behind the corners after a fold
-  logic area_clk;
+  // threshold, two cycles behind the corners after a fold
+  logic threshold_clk;
 
-  rcg_clock_gate u_area_gate (
+  rcg_clock_gate u_threshold_gate (
     .clk       (clk),
-    .enable    (open | area_write),
+    .enable    (open | threshold_write),
     .test_mode (test_mode),
-    .gclk      (area_clk)
+    .gclk      (threshold_clk)
   );
 
-  always_ff @(posedge area_clk) begin
-    if (area_write) begin
-      threshold <= union_threshold;
-    end else begin
-      threshold <= box_threshold;
-    end
+  always_ff @(posedge threshold_clk) begin
+    threshold_sum <= next_sum;
+    threshold_carry <= next_carry;
+    threshold_low <= next_low;
   end
 
   assign entry.cam = cam_q;

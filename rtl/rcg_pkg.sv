@@ -18,7 +18,7 @@ package rcg_pkg;
   localparam int COEF_TOP = 27;
   localparam int COEF_LOW = 6;
   localparam int DET_FRAC = 7;
-  localparam int SUM_W = 40;
+  localparam int SUM_W = 39;
   localparam int MANT_W = 17;
   localparam int SEED_INDEX_W = 8;
   localparam int SEED_W = 10;

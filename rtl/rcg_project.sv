@@ -3,6 +3,7 @@ module rcg_project
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
   input  logic                   purge,
   input  core_cfg_t              core_cfg,
   input  cam_cfg_t [CAMERAS-1:0] cam_cfg,
@@ -20,13 +21,14 @@ module rcg_project
   output logic                   ev_reject
 );
 
-  // A pair spends three cycles in each slot of ages 0-2, 3-5, 6-8 and 9-10, and each
-  // multiplier and shifter serves the ages of one slot in turn. Pairs are taken at most every
-  // third cycle and the whole pipeline stops together, so no two pairs meet in one unit.
-  localparam int AGES = 11;
+  // A pair spends three cycles in each slot of ages 0-2, 3-5, 6-8 and 9-11, and every shared
+  // multiplier, adder and shifter serves at most three consecutive ages. Pairs are taken at most
+  // every third cycle and the whole pipeline stops together, so no two pairs meet in one unit and
+  // a register is read at most three ages after it was loaded.
+  localparam int AGES = 12;
   localparam int COEF_USED = COEF_TOP + 1 - COEF_LOW;
   localparam int OFFSET_USED = COEF_W - COEF_LOW;
-  localparam int PRODUCT_W = COEF_USED + 16;
+  localparam int DOT_ROWS = 3 * ((16 + 1) / 2 + 1) + 1;
   localparam int DEPTH_TOP = SUM_W - 2;
   localparam int NEAR_SHIFT = COEF_DEPTH_POINT - COEF_LOW;
   localparam int COORD_SHIFT = COEF_DEPTH_POINT - COEF_UV_POINT + COORD_GUARD;
@@ -35,6 +37,9 @@ module rcg_project
   localparam int SIZE_SCALED_W = 13 + SIZE_GUARD;
   localparam int COORD_FRAC = COORD_GUARD + RECIP_W;
   localparam int SIZE_FRAC = SIZE_GUARD + RECIP_W;
+  localparam int SCALE_W = COORD_SCALED_W + RECIP_W;
+  localparam int SCALE_ROWS = (RECIP_W + 2) / 2 + 2;
+  localparam int FOCAL_ROWS = (17 + 1) / 2 + 1;
 
   logic [AGES-1:0] age;
   logic            advance;
@@ -54,90 +59,129 @@ module rcg_project
     end
   end
 
+  // stage clocks, one for the registers loaded at each age
+  logic [10:1] stage_clk;
+
+  for (genvar k = 1; k <= 10; k++) begin : g_stage
+    rcg_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (advance & age[k]),
+      .test_mode (test_mode),
+      .gclk      (stage_clk[k])
+    );
+  end
+
   // slot 0: detection and its camera
+  logic       pair_clk;
   det_t       det0;
   logic [1:0] cam0;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      det0 <= in_pair.det;
-      cam0 <= in_pair.cam;
-    end
+  rcg_clock_gate u_pair_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .test_mode (test_mode),
+    .gclk      (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    det0 <= in_pair.det;
+    cam0 <= in_pair.cam;
   end
 
   // coefficients of the next row, registered ahead of the multipliers: depth first, then u and v
-  logic [1:0]                    row;
-  logic [1:0]                    row_cam;
-  logic                          load_row;
-  logic [2:0][COEF_USED-1:0]     coef_biased;
-  logic signed [OFFSET_USED-1:0] offset;
+  logic                                 coef_clk;
+  logic [1:0]                           row;
+  logic [1:0]                           row_cam;
+  logic [2:0][COEF_USED-1:0]            coef;
+  logic [OFFSET_USED-1:0]               offset;
 
-  assign load_row = accept | (advance & (age[0] | age[1]));
   assign row = age[0] ? 2'd0 : age[1] ? 2'd1 : 2'd2;
   assign row_cam = age[0] || age[1] ? cam0 : in_pair.cam;
 
-  // Signed operands are offset by half their range, so that the multipliers are unsigned, and
-  // the offsets are taken off in the row sum: c x = (c + 2^21)(x + 2^15) - 2^15 c' - 2^21 x' + 2^36.
-  always_ff @(posedge clk) begin
-    if (load_row) begin
-      for (int j = 0; j < 3; j++) begin
-        coef_biased[j] <= {~cam_cfg[row_cam].p[4 * row + j][COEF_TOP], cam_cfg[row_cam].p[4 * row + j][COEF_TOP-1:COEF_LOW]};
-      end
-      offset <= cam_cfg[row_cam].p[4 * row + 3][COEF_W-1:COEF_LOW];
-    end
-  end
+  rcg_clock_gate u_coef_gate (
+    .clk       (clk),
+    .enable    (accept | (advance & (age[0] | age[1]))),
+    .test_mode (test_mode),
+    .gclk      (coef_clk)
+  );
 
-  // dot products
-  logic [2:0][15:0]              point_biased;
-  logic [2:0][PRODUCT_W-1:0]     product;
-  logic [2:0][PRODUCT_W-1:0]     product_q;
-  logic [COEF_USED+1:0]          coef_sum_q;
-  logic [17:0]                   point_sum_q;
-  logic signed [OFFSET_USED-1:0] offset_q;
-  logic [SUM_W-1:0]              row_sum;
-  logic signed [SUM_W-1:0]       depth;
-  logic signed [SUM_W-1:0]       u_sum;
-  logic signed [SUM_W-1:0]       v_sum;
-
-  assign point_biased[0] = {~det0.x[15], det0.x[14:0]};
-  assign point_biased[1] = {~det0.y[15], det0.y[14:0]};
-  assign point_biased[2] = {~det0.z[15], det0.z[14:0]};
-
-  always_comb begin
+  always_ff @(posedge coef_clk) begin
     for (int j = 0; j < 3; j++) begin
-      product[j] = coef_biased[j] * point_biased[j];
+      coef[j] <= cam_cfg[row_cam].p[4 * row + j][COEF_TOP:COEF_LOW];
     end
+    offset <= cam_cfg[row_cam].p[4 * row + 3][COEF_W-1:COEF_LOW];
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && (age[0] || age[1] || age[2])) begin
-      product_q <= product;
-      coef_sum_q <= (COEF_USED + 2)'(coef_biased[0]) + (COEF_USED + 2)'(coef_biased[1]) + (COEF_USED + 2)'(coef_biased[2]);
-      point_sum_q <= 18'(point_biased[0]) + 18'(point_biased[1]) + 18'(point_biased[2]);
-      offset_q <= offset;
-    end
+  // dot products, carry-save at ages 0 to 2 and added one age later
+  logic [2:0][15:0]                     point;
+  logic [DOT_ROWS-1:0][SUM_W-1:0]       dot_rows;
+  logic [SUM_W-1:0]                     dot_sum_next;
+  logic [SUM_W-1:0]                     dot_carry_next;
+  logic                                 dot_clk;
+  logic [SUM_W-1:0]                     dot_sum;
+  logic [SUM_W-1:0]                     dot_carry;
+  logic [SUM_W-1:0]                     row_sum;
+
+  assign point[0] = det0.x;
+  assign point[1] = det0.y;
+  assign point[2] = det0.z;
+
+  for (genvar j = 0; j < 3; j++) begin : g_dot
+    rcg_project_booth #(
+      .A_W   (COEF_USED),
+      .B_W   (16),
+      .WIDTH (SUM_W)
+    ) u_booth (
+      .a    (coef[j]),
+      .b    (point[j]),
+      .rows (dot_rows[9*j +: 9])
+    );
   end
 
-  assign row_sum = SUM_W'(product_q[0]) + SUM_W'(product_q[1]) + SUM_W'(product_q[2])
-                 - (SUM_W'(coef_sum_q) << 15) - (SUM_W'(point_sum_q) << 21)
-                 + (SUM_W'(offset_q) << DET_FRAC) + (SUM_W'(3) << 36);
+  assign dot_rows[DOT_ROWS-1] = SUM_W'($signed(offset)) << DET_FRAC;
 
-  always_ff @(posedge clk) begin
-    if (advance && age[1]) begin
-      depth <= row_sum;
-    end
-    if (advance && age[2]) begin
-      u_sum <= row_sum;
-    end
-    if (advance && age[3]) begin
-      v_sum <= row_sum;
-    end
+  rcg_project_tree #(
+    .ROWS  (DOT_ROWS),
+    .WIDTH (SUM_W)
+  ) u_dot_tree (
+    .rows  (dot_rows),
+    .sum   (dot_sum_next),
+    .carry (dot_carry_next)
+  );
+
+  rcg_clock_gate u_dot_gate (
+    .clk       (clk),
+    .enable    (advance & (age[0] | age[1] | age[2])),
+    .test_mode (test_mode),
+    .gclk      (dot_clk)
+  );
+
+  always_ff @(posedge dot_clk) begin
+    dot_sum <= dot_sum_next;
+    dot_carry <= dot_carry_next;
   end
 
-  // near plane and normalization of the depth
-  logic                    behind;
-  logic [5:0]              exponent;
-  logic [DEPTH_TOP:0]      depth_normal;
+  assign row_sum = dot_sum + dot_carry;
+
+  logic signed [SUM_W-1:0] depth;
+  logic signed [SUM_W-1:0] u_sum;
+  logic signed [SUM_W-1:0] v_sum;
+
+  always_ff @(posedge stage_clk[1]) begin
+    depth <= row_sum;
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    u_sum <= row_sum;
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
+    v_sum <= row_sum;
+  end
+
+  // near plane and exponent of the depth at age 2, mantissa at age 3
+  logic       behind;
+  logic [5:0] exponent;
 
   assign behind = depth <= $signed(SUM_W'({cam_cfg[cam0].near, NEAR_SHIFT'(0)}));
 
@@ -150,66 +194,108 @@ module rcg_project
     end
   end
 
-  assign depth_normal = depth[DEPTH_TOP:0] << (6'(DEPTH_TOP) - exponent);
-
   // slot 1
-  logic [1:0]         cam1;
-  logic [3:0]         cls1;
-  logic [11:0]        id1;
-  logic               behind1;
-  logic [5:0]         exponent1;
-  logic [MANT_W-1:0]  mantissa1;
+  logic [1:0]  cam1;
+  logic [3:0]  cls1;
+  logic [11:0] id1;
+  logic        behind1;
+  logic [5:0]  exponent1;
 
-  always_ff @(posedge clk) begin
-    if (advance && age[2]) begin
-      cam1 <= cam0;
-      cls1 <= det0.cls;
-      id1 <= det0.id;
-      behind1 <= behind;
-      exponent1 <= exponent;
-      mantissa1 <= depth_normal[DEPTH_TOP -: MANT_W];
-    end
+  always_ff @(posedge stage_clk[2]) begin
+    cam1 <= cam0;
+    cls1 <= det0.cls;
+    id1 <= det0.id;
+    behind1 <= behind;
+    exponent1 <= exponent;
   end
 
-  // class size times focal length: width at age 2, height at age 3
-  logic [15:0] class_size;
-  logic [15:0] focal;
-  logic [31:0] size_focal;
-  logic [31:0] width_focal;
-  logic [31:0] height_focal;
+  logic [DEPTH_TOP:0]  depth_normal;
+  logic [MANT_W-1:0]   mantissa;
 
-  always_ff @(posedge clk) begin
-    if (advance && age[1]) begin
-      class_size <= core_cfg.class_w[det0.cls];
-      focal <= cam_cfg[cam0].fx;
-    end
-    if (advance && age[2]) begin
-      class_size <= core_cfg.class_h[det0.cls];
-      focal <= cam_cfg[cam0].fy;
-    end
+  assign depth_normal = depth[DEPTH_TOP:0] << (6'(DEPTH_TOP) - exponent1);
+
+  always_ff @(posedge stage_clk[3]) begin
+    mantissa <= depth_normal[DEPTH_TOP -: MANT_W];
   end
 
-  assign size_focal = class_size * focal;
+  // class size times focal length: width at ages 2 and 3, height at ages 3 and 4
+  logic                             focal_operand_clk;
+  logic [15:0]                      class_size;
+  logic [15:0]                      focal;
+  logic [FOCAL_ROWS-1:0][31:0]      focal_rows;
+  logic [31:0]                      focal_sum_next;
+  logic [31:0]                      focal_carry_next;
+  logic                             focal_clk;
+  logic [31:0]                      focal_sum;
+  logic [31:0]                      focal_carry;
+  logic [31:0]                      size_focal;
+  logic [31:0]                      width_focal;
+  logic [31:0]                      height_focal;
 
-  always_ff @(posedge clk) begin
-    if (advance && age[2]) begin
-      width_focal <= size_focal;
-    end
-    if (advance && age[3]) begin
-      height_focal <= size_focal;
-    end
+  rcg_clock_gate u_focal_operand_gate (
+    .clk       (clk),
+    .enable    (advance & (age[1] | age[2])),
+    .test_mode (test_mode),
+    .gclk      (focal_operand_clk)
+  );
+
+  always_ff @(posedge focal_operand_clk) begin
+    class_size <= age[1] ? core_cfg.class_w[det0.cls] : core_cfg.class_h[det0.cls];
+    focal <= age[1] ? cam_cfg[cam0].fx : cam_cfg[cam0].fy;
   end
 
-  // reciprocal of the depth mantissa, ready at the end of age 6
+  rcg_project_booth #(
+    .A_W   (17),
+    .B_W   (17),
+    .WIDTH (32)
+  ) u_focal_booth (
+    .a    ({1'b0, class_size}),
+    .b    ({1'b0, focal}),
+    .rows (focal_rows)
+  );
+
+  rcg_project_tree #(
+    .ROWS  (FOCAL_ROWS),
+    .WIDTH (32)
+  ) u_focal_tree (
+    .rows  (focal_rows),
+    .sum   (focal_sum_next),
+    .carry (focal_carry_next)
+  );
+
+  rcg_clock_gate u_focal_gate (
+    .clk       (clk),
+    .enable    (advance & (age[2] | age[3])),
+    .test_mode (test_mode),
+    .gclk      (focal_clk)
+  );
+
+  always_ff @(posedge focal_clk) begin
+    focal_sum <= focal_sum_next;
+    focal_carry <= focal_carry_next;
+  end
+
+  assign size_focal = focal_sum + focal_carry;
+
+  always_ff @(posedge stage_clk[3]) begin
+    width_focal <= size_focal;
+  end
+
+  always_ff @(posedge stage_clk[4]) begin
+    height_focal <= size_focal;
+  end
+
+  // reciprocal of the depth mantissa, ready at age 8
   logic [RECIP_W-1:0] recip;
 
   rcg_recip u_recip (
     .clk          (clk),
-    .load_seed    (advance & age[3]),
-    .load_product (advance & age[4]),
-    .load_error   (advance & age[5]),
-    .load_recip   (advance & age[6]),
-    .mantissa     (mantissa1),
+    .test_mode    (test_mode),
+    .load_seed    (advance & age[4]),
+    .load_product (advance & age[5]),
+    .load_error   (advance & age[6]),
+    .load_recip   (advance & age[7]),
+    .mantissa     (mantissa),
     .recip        (recip)
   );
 
@@ -220,44 +306,42 @@ module rcg_project
   logic        behind2;
   logic [5:0]  exponent2;
 
-  always_ff @(posedge clk) begin
-    if (advance && age[5]) begin
-      cam2 <= cam1;
-      cls2 <= cls1;
-      id2 <= id1;
-      behind2 <= behind1;
-      exponent2 <= exponent1;
-    end
+  always_ff @(posedge stage_clk[5]) begin
+    cam2 <= cam1;
+    cls2 <= cls1;
+    id2 <= id1;
+    behind2 <= behind1;
+    exponent2 <= exponent1;
   end
 
-  // scale by 2^-exponent: u and width at age 5, v and height at age 6
-  logic [5:0]                 shift;
-  logic signed [SUM_W-1:0]    coord;
-  logic [31:0]                size;
-  logic [DEPTH_TOP:0]         coord_upper;
-  logic [31:0]                size_upper;
-  logic [DEPTH_TOP+COORD_SHIFT:0] coord_shifted;
-  logic [31+SIZE_SHIFT:0]     size_shifted;
-  logic                       coord_off;
-  logic                       size_saturated;
+  // scale by 2^-exponent: u at age 5, v and width at age 6, height at age 7
+  logic [5:0]                      coord_shift;
+  logic signed [SUM_W-1:0]         coord;
+  logic [31:0]                     size;
+  logic [DEPTH_TOP:0]              coord_upper;
+  logic [31:0]                     size_upper;
+  logic [DEPTH_TOP+COORD_SHIFT:0]  coord_shifted;
+  logic [31+SIZE_SHIFT:0]          size_shifted;
+  logic                            coord_off;
+  logic                            size_saturated;
 
-  assign shift = age[5] ? exponent1 : exponent2;
+  assign coord_shift = age[5] ? exponent1 : exponent2;
   assign coord = age[5] ? u_sum : v_sum;
-  assign size = age[5] ? width_focal : height_focal;
+  assign size = age[6] ? width_focal : height_focal;
 
   // The scaled value fits its word exactly when no bit stands above the exponent, which is
   // cheaper to test than the shifted-out bits.
   always_comb begin
     for (int i = 0; i <= DEPTH_TOP; i++) begin
-      coord_upper[i] = i > shift;
+      coord_upper[i] = i > coord_shift;
     end
     for (int i = 0; i < 32; i++) begin
-      size_upper[i] = i + 2 >= shift;
+      size_upper[i] = i + 2 >= exponent2;
     end
   end
 
-  assign coord_shifted = {coord[DEPTH_TOP:0], COORD_SHIFT'(0)} >> shift;
-  assign size_shifted = {size, SIZE_SHIFT'(0)} >> shift;
+  assign coord_shifted = {coord[DEPTH_TOP:0], COORD_SHIFT'(0)} >> coord_shift;
+  assign size_shifted = {size, SIZE_SHIFT'(0)} >> exponent2;
   assign coord_off = coord[SUM_W-1] | (|(coord[DEPTH_TOP:0] & coord_upper));
   assign size_saturated = |(size & size_upper);
 
@@ -270,70 +354,137 @@ module rcg_project
   logic                      w_saturated;
   logic                      h_saturated;
 
-  always_ff @(posedge clk) begin
-    if (advance && age[5]) begin
-      u_scaled <= coord_shifted[COORD_SCALED_W-1:0];
-      u_off <= coord_off;
-      w_scaled <= size_shifted[SIZE_SCALED_W-1:0];
-      w_saturated <= size_saturated;
-    end
-    if (advance && age[6]) begin
-      v_scaled <= coord_shifted[COORD_SCALED_W-1:0];
-      v_off <= coord_off;
-      h_scaled <= size_shifted[SIZE_SCALED_W-1:0];
-      h_saturated <= size_saturated;
-    end
+  always_ff @(posedge stage_clk[5]) begin
+    u_scaled <= coord_shifted[COORD_SCALED_W-1:0];
+    u_off <= coord_off;
   end
 
-  // times the reciprocal: u and v at age 7, width and height at age 8
-  logic [COORD_SCALED_W-1:0]          first_factor;
-  logic [COORD_SCALED_W-1:0]          second_factor;
-  logic [COORD_SCALED_W+RECIP_W-1:0]  first_product;
-  logic [COORD_SCALED_W+RECIP_W-1:0]  second_product;
-
-  assign first_factor = age[7] ? u_scaled : COORD_SCALED_W'(w_scaled);
-  assign second_factor = age[7] ? v_scaled : COORD_SCALED_W'(h_scaled);
-  assign first_product = first_factor * recip;
-  assign second_product = second_factor * recip;
-
-  logic [12:0] u;
-  logic [12:0] v;
-  logic [13:0] w_rounding;
-  logic [13:0] h_rounding;
-  logic        w_saturated8;
-  logic        h_saturated8;
-
-  always_ff @(posedge clk) begin
-    if (advance && age[7]) begin
-      u <= first_product[COORD_FRAC +: 13];
-      v <= second_product[COORD_FRAC +: 13];
-    end
-    if (advance && age[8]) begin
-      w_rounding <= first_product[SIZE_FRAC - 1 +: 14];
-      h_rounding <= second_product[SIZE_FRAC - 1 +: 14];
-      w_saturated8 <= w_saturated;
-      h_saturated8 <= h_saturated;
-    end
+  always_ff @(posedge stage_clk[6]) begin
+    v_scaled <= coord_shifted[COORD_SCALED_W-1:0];
+    v_off <= coord_off;
+    w_scaled <= size_shifted[SIZE_SCALED_W-1:0];
+    w_saturated <= size_saturated;
   end
 
-  // rejection, and slot 3
-  logic        off_image;
+  always_ff @(posedge stage_clk[7]) begin
+    h_scaled <= size_shifted[SIZE_SCALED_W-1:0];
+    h_saturated <= size_saturated;
+  end
+
+  // slot 3, with the rejections known so far
   logic [1:0]  cam3;
   logic [3:0]  cls3;
   logic [11:0] id3;
+  logic        reject3;
 
-  assign off_image = u_off | v_off | (u >= cam_cfg[cam2].img_w) | (v >= cam_cfg[cam2].img_h);
-
-  always_ff @(posedge clk) begin
-    if (advance && age[8]) begin
-      cam3 <= cam2;
-      cls3 <= cls2;
-      id3 <= id2;
-      reject_out <= behind2 | off_image;
-    end
+  always_ff @(posedge stage_clk[8]) begin
+    cam3 <= cam2;
+    cls3 <= cls2;
+    id3 <= id2;
+    reject3 <= behind2 | u_off | v_off;
   end
 
-  // box size at age 9, corners at age 10
+  // times the reciprocal: u and v at ages 8 and 9, width and height at ages 9 and 10
+  logic [COORD_SCALED_W-1:0]          first_factor;
+  logic [COORD_SCALED_W-1:0]          second_factor;
+  logic [SCALE_W-1:0]                 rounding;
+  logic [SCALE_ROWS-1:0][SCALE_W-1:0] first_rows;
+  logic [SCALE_ROWS-1:0][SCALE_W-1:0] second_rows;
+  logic [SCALE_W-1:0]                 first_sum_next;
+  logic [SCALE_W-1:0]                 first_carry_next;
+  logic [SCALE_W-1:0]                 second_sum_next;
+  logic [SCALE_W-1:0]                 second_carry_next;
+
+  assign first_factor = age[8] ? u_scaled : COORD_SCALED_W'(w_scaled);
+  assign second_factor = age[8] ? v_scaled : COORD_SCALED_W'(h_scaled);
+
+  // half of the last size bit, so that the sizes come out rounded
+  assign rounding = age[9] ? SCALE_W'(1) << (SIZE_FRAC - 1) : '0;
+
+  rcg_project_booth #(
+    .A_W   (COORD_SCALED_W + 1),
+    .B_W   (RECIP_W + 1),
+    .WIDTH (SCALE_W)
+  ) u_first_booth (
+    .a    ({1'b0, first_factor}),
+    .b    ({1'b0, recip}),
+    .rows (first_rows[SCALE_ROWS-2:0])
+  );
+
+  rcg_project_booth #(
+    .A_W   (COORD_SCALED_W + 1),
+    .B_W   (RECIP_W + 1),
+    .WIDTH (SCALE_W)
+  ) u_second_booth (
+    .a    ({1'b0, second_factor}),
+    .b    ({1'b0, recip}),
+    .rows (second_rows[SCALE_ROWS-2:0])
+  );
+
+  assign first_rows[SCALE_ROWS-1] = rounding;
+  assign second_rows[SCALE_ROWS-1] = rounding;
+
+  rcg_project_tree #(
+    .ROWS  (SCALE_ROWS),
+    .WIDTH (SCALE_W)
+  ) u_first_tree (
+    .rows  (first_rows),
+    .sum   (first_sum_next),
+    .carry (first_carry_next)
+  );
+
+  rcg_project_tree #(
+    .ROWS  (SCALE_ROWS),
+    .WIDTH (SCALE_W)
+  ) u_second_tree (
+    .rows  (second_rows),
+    .sum   (second_sum_next),
+    .carry (second_carry_next)
+  );
+
+  logic               scale_clk;
+  logic [SCALE_W-1:0] first_sum;
+  logic [SCALE_W-1:0] first_carry;
+  logic [SCALE_W-1:0] second_sum;
+  logic [SCALE_W-1:0] second_carry;
+  logic [SCALE_W-1:0] first_product;
+  logic [SCALE_W-1:0] second_product;
+
+  rcg_clock_gate u_scale_gate (
+    .clk       (clk),
+    .enable    (advance & (age[8] | age[9])),
+    .test_mode (test_mode),
+    .gclk      (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    first_sum <= first_sum_next;
+    first_carry <= first_carry_next;
+    second_sum <= second_sum_next;
+    second_carry <= second_carry_next;
+  end
+
+  assign first_product = first_sum + first_carry;
+  assign second_product = second_sum + second_carry;
+
+  logic [12:0] u;
+  logic [12:0] v;
+  logic        w_saturated9;
+  logic        h_saturated9;
+
+  always_ff @(posedge stage_clk[9]) begin
+    u <= first_product[COORD_FRAC +: 13];
+    v <= second_product[COORD_FRAC +: 13];
+    w_saturated9 <= w_saturated;
+    h_saturated9 <= h_saturated;
+  end
+
+  // off-image rejection at age 10
+  always_ff @(posedge stage_clk[10]) begin
+    reject_out <= reject3 | (u >= cam_cfg[cam3].img_w) | (v >= cam_cfg[cam3].img_h);
+  end
+
+  // box size at age 10, corners at age 11
   logic [COORD_W-1:0] x0;
   logic [COORD_W-1:0] y0;
   logic [COORD_W-1:0] x1;
@@ -341,11 +492,12 @@ module rcg_project
 
   rcg_box u_box (
     .clk         (clk),
-    .load_size   (advance & age[9]),
-    .w_scaled    (w_rounding),
-    .w_saturated (w_saturated8),
-    .h_scaled    (h_rounding),
-    .h_saturated (h_saturated8),
+    .test_mode   (test_mode),
+    .load_size   (advance & age[10]),
+    .w_rounded   (first_product[SIZE_FRAC +: 14]),
+    .w_saturated (w_saturated9),
+    .h_rounded   (second_product[SIZE_FRAC +: 14]),
+    .h_saturated (h_saturated9),
     .u           (u[COORD_W-1:0]),
     .v           (v[COORD_W-1:0]),
     .img_w       (cam_cfg[cam3].img_w),
@@ -358,6 +510,7 @@ module rcg_project
 
   // box register
   logic finish;
+  logic box_clk;
 
   assign finish = advance & age[AGES-1] & ~purge;
   assign ev_pair = finish;
@@ -373,16 +526,21 @@ module rcg_project
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (finish && !reject_out) begin
-      out_box.cam <= cam3;
-      out_box.cls <= cls3;
-      out_box.id <= id3;
-      out_box.x0 <= x0;
-      out_box.y0 <= y0;
-      out_box.x1 <= x1;
-      out_box.y1 <= y1;
-    end
+  rcg_clock_gate u_box_gate (
+    .clk       (clk),
+    .enable    (finish & ~reject_out),
+    .test_mode (test_mode),
+    .gclk      (box_clk)
+  );
+
+  always_ff @(posedge box_clk) begin
+    out_box.cam <= cam3;
+    out_box.cls <= cls3;
+    out_box.id <= id3;
+    out_box.x0 <= x0;
+    out_box.y0 <= y0;
+    out_box.x1 <= x1;
+    out_box.y1 <= y1;
   end
 
   // cameras with a pair or a box in the unit
@@ -391,7 +549,7 @@ module rcg_project
       busy[c] = (|age[2:0] && cam0 == c[1:0])
              || (|age[5:3] && cam1 == c[1:0])
              || (|age[8:6] && cam2 == c[1:0])
-             || (|age[10:9] && cam3 == c[1:0])
+             || (|age[11:9] && cam3 == c[1:0])
              || (out_valid && out_box.cam == c[1:0]);
     end
   end

@@ -207,13 +207,10 @@ module rcg_regs
     .q         (fetch_word)
   );
 
-  assign core_cfg.enable = ctrl_word[3:0];
-  assign core_cfg.fold_frac = merge_word[7:0];
-  assign core_cfg.age_limit = merge_word[15:8];
-  assign core_cfg.ar_lead = fetch_word[9:0];
-
   // class table
-  logic [CLASSES-1:0][31:0] class_word;
+  wire [CLASSES-1:0][31:0] class_word;
+  wire [CLASSES-1:0][15:0] class_w;
+  wire [CLASSES-1:0][15:0] class_h;
 
   for (genvar k = 0; k < CLASSES; k++) begin : g_class
     rcg_regs_word u_size (
@@ -226,14 +223,20 @@ module rcg_regs
       .q         (class_word[k])
     );
 
-    assign core_cfg.class_w[k] = class_word[k][15:0];
-    assign core_cfg.class_h[k] = class_word[k][31:16];
+    assign class_w[k] = class_word[k][15:0];
+    assign class_h[k] = class_word[k][31:16];
   end
 
+  assign core_cfg = {class_h, class_w, merge_word[7:0], merge_word[15:8], fetch_word[9:0], ctrl_word[3:0]};
+
   // camera registers
-  logic [CAMERAS*64-1:0][31:0] camera_word;
+  wire [CAMERAS*64-1:0][31:0]              camera_word;
+  wire [CAMERAS-1:0][$bits(cam_cfg_t)-1:0] camera_cfg;
 
   for (genvar c = 0; c < CAMERAS; c++) begin : g_camera
+    wire [LEVELS-1:0][15:0]       stride;
+    wire [LEVELS-1:0][ADDR_W-1:0] base;
+
     for (genvar w = 0; w < 64; w++) begin : g_word
       if (CAMERA_WORDS[w]) begin : g_register
         rcg_regs_word #(
@@ -252,22 +255,26 @@ module rcg_regs
       end
     end
 
-    for (genvar k = 0; k < 12; k++) begin : g_matrix
-      assign cam_cfg[c].p[k] = camera_word[64 * c + k];
-    end
-
-    assign cam_cfg[c].img_w = camera_word[64 * c + 12][12:0];
-    assign cam_cfg[c].img_h = camera_word[64 * c + 12][28:16];
-    assign cam_cfg[c].fx = camera_word[64 * c + 13][15:0];
-    assign cam_cfg[c].fy = camera_word[64 * c + 13][31:16];
-    assign cam_cfg[c].near = camera_word[64 * c + 14][15:0];
-    assign cam_cfg[c].levels = camera_word[64 * c + 15][2:0];
-
     for (genvar l = 0; l < LEVELS; l++) begin : g_level
-      assign cam_cfg[c].base[l] = {camera_word[64 * c + 17 + 4 * l][7:0], camera_word[64 * c + 16 + 4 * l]};
-      assign cam_cfg[c].stride[l] = camera_word[64 * c + 18 + 4 * l][15:0];
+      assign base[l] = {camera_word[64 * c + 17 + 4 * l][7:0], camera_word[64 * c + 16 + 4 * l]};
+      assign stride[l] = camera_word[64 * c + 18 + 4 * l][15:0];
     end
+
+    // fields in the order of cam_cfg_t, matrix last
+    assign camera_cfg[c] = {
+      stride,
+      base,
+      camera_word[64 * c + 15][2:0],
+      camera_word[64 * c + 14][15:0],
+      camera_word[64 * c + 13][31:16],
+      camera_word[64 * c + 13][15:0],
+      camera_word[64 * c + 12][28:16],
+      camera_word[64 * c + 12][12:0],
+      camera_word[64 * c + 11 -: 12]
+    };
   end
+
+  assign cam_cfg = camera_cfg;
 
   // commands, clears and the lock flag
   logic       flush_request;

@@ -1,0 +1,191 @@
+Fetch
+-----
+
+Fetch takes crop requests from merge, reads each source row from the camera's
+pyramid level with AXI4 INCR bursts, realigns the rows and writes them into the
+tile buffer, then hands the filled buffer to the resampler. It has four parts:
+the crop queue, the AR generator, the realigner with its buffer writes, and the
+buffer ownership.
+
+Crop queue
+^^^^^^^^^^
+
+The queue holds four requests. A request that cannot give a legal region is
+taken and dropped, with a region error event (REGION_ERR_COUNT, IRQ_STATUS
+bit 1), so that no empty, negative or oversize burst can be formed from it.
+
+.. list-table:: Dropped requests
+   :header-rows: 1
+
+   * - Condition
+     - Cause
+   * - ``oversize`` set
+     - the region is over 128 by 128 at the camera's last level
+   * - ``src_w`` or ``src_h`` is 0
+     - no pixel to read
+   * - ``src_w`` or ``src_h`` is over 128
+     - the region does not fit one buffer
+   * - ``level`` is 6 or 7
+     - no such level
+
+While ``purge`` is high (the cfg domain is in reset), the queue is held empty
+and requests are taken and dropped without an event. A crop that has already
+left the queue is finished with the base address and stride that it copied.
+
+Start of a crop
+^^^^^^^^^^^^^^^
+
+The AR generator takes the queue head when it is idle and at most one other
+crop is still being written. At that edge it copies ``BASE[L]`` and
+``STRIDE[L]`` of the request's camera and assigns the next buffer, 0, 1, 0 and
+so on. It then forms ``src_y x STRIDE[L] + src_x`` by shift and add, one
+multiplier bit per cycle (at most 12 cycles), and adds ``BASE[L]`` in one more
+cycle. Row addresses after the first are formed by adding the stride.
+
+Read requests
+^^^^^^^^^^^^^
+
+For row ``r`` at byte address ``a`` with ``o = a mod 16``, the row takes
+``B = ceil((o + src_w) / 16)`` beats, 1 to 9. With ``p = a[11:4]``, the
+beat's position in its 4 KB page, the row is one burst when ``p + B <= 256``
+and two bursts otherwise.
+
+.. list-table:: Bursts of one row
+   :header-rows: 1
+
+   * - Case
+     - ARADDR
+     - ARLEN
+   * - one burst
+     - ``a - o``
+     - ``B - 1``
+   * - first of two
+     - ``a - o``
+     - ``255 - p``
+   * - second of two
+     - next 4 KB boundary
+     - ``B - (256 - p) - 1``
+
+Every burst therefore has 1 to 9 beats and never crosses 4 KB. One burst
+leaves the generator per cycle, so a crop's requests take at most 256 cycles
+after its start. At most 32 bursts are outstanding, counted from the cycle a
+burst enters the AR port register or its skid entry to the cycle its RLAST beat
+is taken. ``m_axi_arready`` only selects what the AR port register loads next.
+
+A crop's reads may start when its buffer is owned by fetch, or when the
+resampler is reading that buffer (``rs_busy`` with ``rs_buf`` equal to it) and
+``rs_remaining`` is at most FETCH.lead.
+
+Read data and realignment
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``m_axi_rready`` comes from a register and is high only when the crop that the
+next beat belongs to has its buffer. Beats of a crop whose buffer has not been
+released are held off at the port. Because a beat may be taken in a cycle
+before it is seen, the register counts one possible beat ahead, and near the
+end of a crop it falls for two cycles so that the next crop's beats are checked
+against their own buffer. The crop's last beat also waits until the previous
+crop has been handed over.
+
+Word ``k`` of row ``r`` holds region pixels ``16k`` to ``16k + 15`` and is
+written to bank ``{r[0], k[0]}`` at address ``{r[6:1], k[2:1]}`` of the
+crop's buffer. With ``o = 0`` each beat is one word. Otherwise word ``k`` is
+formed from beats ``k`` and ``k + 1`` when beat ``k + 1`` arrives, and when
+the row's last word lies wholly in the row's last beat, that word is formed
+from the held beat in the following cycle. Words are written one per cycle,
+oldest first, through one word of skid. Bytes past ``src_w`` in a row's last
+word are undefined.
+
+Any beat of a crop with RRESP other than OKAY sets the crop's error flag, which
+goes to the resampler as TUSER bit 1. The crop is still written and handed over.
+
+Buffer ownership and hand-over
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both buffers belong to fetch after core_rst_n. Fetch gives up a buffer at the
+edge that takes the crop's last beat into the realigner, and gets it back with
+``rel_valid`` and ``rel_buf`` from the resampler. The crop's last word is on
+the write port at most two edges after the edge that took its last beat, and
+``tile_valid`` rises at the third edge, with ``tile_buf`` and the region. It
+stays high until ``tile_ready``.
+
+.. list-table:: Hand-over timing, resampler idle
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - last R beat of the crop taken at the port
+   * - 1
+     - beat realigned, buffer given up
+   * - 2
+     - last word on the write port at the latest
+   * - 3
+     - ``tile_valid`` high
+   * - 4
+     - resampler takes the tile and loads its first read address
+
+The testbench subtracts these 4 cycles when it measures read-to-beat from the
+last R beat of a tile. The count assumes that the resampler takes a tile at
+the first edge at which it sees ``tile_valid`` and loads its read address at
+that edge.
+
+Read latency and the crop interval
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Read latency ``D`` is counted from the edge of an AR handshake to the first
+edge at which the burst's first beat can be taken. Let the resampler release
+a buffer at edge ``E`` and start reading the other one. The next crop's beats
+can be taken from ``E + 2``, and its 480 beats (34 by 120 at offset 15) end at
+``E + 481`` at the earliest. With the hand-over above, the resampler can start
+it at ``E + 485``, against ``E + 512`` when the crop it is reading ends, which
+leaves 27 cycles. The first request of the crop is taken at ``E - lead + 1``,
+so its data is waiting at ``E + 2`` when ``D <= lead + 1``, and the interval
+holds while ``D <= lead + 28``.
+
+The 32-burst limit bounds the latency independently, because the beats in
+flight must cover it: 32 bursts of 4 beats cover ``D`` up to about 129 cycles,
+and when every row is split into two 2-beat bursts, about 63.
+
+.. list-table:: 480-beat region, one crop per 512 cycles
+   :header-rows: 1
+
+   * - Rows
+     - FETCH.lead
+     - Latency D for which the interval holds
+   * - one burst each
+     - 64 (reset value)
+     - 2 to 92
+   * - one burst each
+     - 300
+     - 2 to 129
+   * - two bursts each
+     - 300
+     - 2 to 63
+
+Beats that arrive before the release wait in the interconnect with
+``m_axi_rready`` low. At most 32 bursts can be waiting, so the port must hold
+up to 288 beats (4,608 bytes) in general and 128 beats (2,048 bytes) for the
+480-beat region.
+
+Busy
+^^^^
+
+``busy[c]`` is high while a request of camera ``c`` is in the queue, while a
+crop of camera ``c`` is being started, read or written, and until its tile has
+been taken by the resampler.
+
+Verification
+^^^^^^^^^^^^
+
+The unit testbench drives random requests against an AXI4 memory model with
+random latency (1 to 200 cycles), random ARREADY and RVALID gaps and error
+responses, and a resampler model that reads each tile for 512 cycles. It
+checks every AR request against a reference list of rows and bursts, every
+region byte in the buffer model, the error bit, writes into a buffer held by
+the resampler, the burst count in flight, dropped requests, purge with the
+configuration cleared during it, and core_rst_n in mid-traffic. The latency
+range above was found by sweeping fixed latencies with the resampler accepting
+the next tile while busy. Variants with the 4 KB split removed, with
+``m_axi_rready`` ignoring ownership, or with the last-word path removed failed
+the testbench.

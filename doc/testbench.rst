@@ -1,0 +1,186 @@
+Testbench
+=========
+
+The top-level testbench ``rcg_tb`` is written from the specification and the
+interface document, not from the RTL. It holds one instance of ``rcg`` as
+``dut`` at the default LANES and drives it only through its ports. Four
+partner models surround it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Port
+     - Role
+   * - ``rcg_tb_axil``
+     - ``s_axil_``
+     - AXI4-Lite master on cfg_clk. Keeps a copy of every register write that
+       was answered OKAY, which the other checks read.
+   * - ``rcg_tb_det``
+     - ``det_``
+     - Detection source on rdr_clk, with optional random gaps.
+   * - ``rcg_tb_mem``
+     - ``m_axi_``
+     - AXI4 read memory with a set read latency, random ARREADY and RVALID,
+       and SLVERR on chosen beats.
+   * - ``rcg_tb_crop``
+     - ``crop_``
+     - Crop receiver with planned or random crop_tready. Checks every crop
+       on its own.
+
+Common types, the memory content function and the crop arithmetic are in the
+package ``rcg_tb_pkg``. Each partner is reset together with the block's side
+of its interface, as AMBA requires, so it forgets its transfers while that
+reset is asserted.
+
+Clocks and runs
+---------------
+
+core_clk runs at 0.943 ns, or at ``+period_ns`` when that is given. cfg_clk is
+generated in the same process with twice the period, so its rising edges fall
+in the same time step as core_clk's. rdr_clk runs at 2.5 ns with a 0.37 ns
+offset. The timescale is 1ns/1ps.
+
+A run is chosen with ``+test=NAME``. It passes when its last line is
+``BENCH PASS``. Every failed check prints ``BENCH FAIL`` with the core_clk
+cycle, and the run ends with ``BENCH FAIL``. A watchdog stops every run at
+200 us of simulated time. The bench reads the expected data of the reference
+model from ``tests/cases`` with ``$readmemh`` and writes no files.
+
+Checks in every run
+-------------------
+
+Each crop is checked against its own TUSER. From the camera, box and level
+the bench recomputes the pyramid level and the source region as the
+specification states them (section Merge) and every one of the 4,096 pixels
+(section Resampling) from the memory content, with the camera geometry taken
+from the registers as written. A crop with TUSER bit 1 set is accepted only
+when a beat of its region was answered with SLVERR, and a crop without it only
+when none was. Runs that use the bench's own detections also check that every
+detection gives exactly one crop of the expected box for each enabled camera.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Rule checked
+   * - ``m_axi_``
+     - ARADDR a multiple of 16, ARLEN at most 8, no burst across a 4 KB
+       boundary, AR stable until ARREADY, at most 32 bursts outstanding, every
+       burst inside a configured image.
+   * - ``crop_``
+     - TVALID, TDATA, TLAST and TUSER stable until TREADY. Start bit on beat 0
+       only, TLAST on beat 511 only, TUSER equal on every beat of a crop.
+   * - ``s_axil_``
+     - BVALID and RVALID with their payloads stable until taken, no response
+       without a request, BVALID only after both AW and W were taken.
+   * - all
+     - While a domain's reset is asserted, its valid and ready outputs are low
+       at every edge of its clock and 10 ps after the reset falls.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Review finding
+     - What it checks
+   * - ``workload``
+     - R1, R2, R3
+     - The workload case at a read latency of FETCH.lead + 24 = 88 cycles,
+       compared with the model crop by crop and beat by beat, with the
+       counters. Measures the crop interval, the lane count and read-to-beat.
+   * - ``boxes``
+     - R1, R4
+     - The boxes case against the model.
+   * - ``merge``
+     - R4
+     - The merge case. Two 34 x 120 boxes 12 rows apart whose 34 x 132 union
+       needs level 1. A flush written 0 to 24 cycles after the second word of
+       a folding pair, which must give either the union or both boxes, never
+       a box twice. Age eviction at a limit of 1,024 cycles.
+   * - ``reset_core``
+     - R6, R7
+     - core_rst_n alone, three times in a crop and with reads outstanding,
+       with detections offered through the reset. Crops cut by the reset are
+       dropped, later crops are exact, and the counters count only what
+       followed the reset.
+   * - ``reset_cfg``
+     - R5, R7
+     - cfg_rst_n alone with crops in flight and an AXI4-Lite write cut by it.
+       A read and a write are issued in the first cfg_clk cycle after it.
+       Crops already started must match the configuration from before the
+       reset. Registers read their reset values, and the block works again
+       once configured.
+   * - ``reset_rdr``
+     - R6, R7
+     - rdr_rst_n alone three times while words are in the ingress FIFO, with a
+       word offered from the first rdr_clk cycle after it. No detection is
+       taken twice and DET_COUNT stays between the words taken after the reset
+       and all words taken.
+   * - ``reset_all``
+     - R6, R7
+     - All three resets together, twelve times: after a random stretch of
+       traffic, in each of eight core cycles after a detection word was taken,
+       and in each of three core cycles after a CMD write was taken. Each
+       round ends with a checked crop and checked counters.
+   * - ``backpressure``
+     - R8
+     - crop_tready low for 1,000 cycles at beat phases 0 to 7, at beat 511 and
+       over a crop boundary, then random, with random ARREADY and RVALID. No
+       beat is lost, and the eight cycles after each stall carry a beat each.
+   * - ``axi_errors``
+     - R2, R7
+     - SLVERR on one beat sets TUSER bit 1 on that crop only, READ_ERR_COUNT
+       and IRQ_STATUS bit 2. A row that crosses 4 KB must be split. An
+       oversize region is dropped and counted. irq follows IRQ_ENABLE and W1C.
+   * - ``reconfig``
+     - R9
+     - Camera 2 is disabled while its crops are queued and the other cameras
+       keep sending. Writes to it and to an enabled camera answer SLVERR and
+       set IRQ_STATUS bit 3. Once it is idle it is rewritten with a new base
+       and stride, enabled again, and its crops use the new geometry.
+   * - ``registers``
+     - R5
+     - Reset values, a read and a write of MERGE taken at one edge, byte
+       strobes, reserved bits, unmapped addresses and locks. Exact counts of
+       every counter with crops ending on both core phases of a cfg_clk cycle,
+       and the clear command. A W1C of the crop-done bit moved against the
+       crop's last beat one or two core cycles at a time.
+
+The W1C sweep cannot see from the ports at which edge the clear and the event
+act inside the block. It therefore checks that the bit stays set whenever the
+clear was taken at least 10 cycles before the last beat, that it is clear
+whenever the clear came at least 10 cycles after it, and that the outcome
+changes only once in between.
+
+Figures
+-------
+
+The workload run prints three figures for the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Measured
+   * - ``crop_interval``
+     - Longest gap in core_clk cycles between the first beats of consecutive
+       crops, from the third crop on, with crop_tready high
+     - 512
+   * - ``lanes``
+     - ID bits 7:0
+     - 8
+   * - ``read_to_beat``
+     - First crop_tvalid of the first tile less its last R beat, less
+       WRITE_HANDOVER_CYCLES
+     - 9 (13 cycles measured, less 4)
+
+The write and hand-over cycles and the minimum reset lengths are not yet
+stated in the specification. The bench keeps them in localparams of
+``rcg_tb`` (WRITE_HANDOVER_CYCLES = 4, CORE_RESET_NS = 10, CFG_RESET_NS = 10,
+RDR_RESET_NS = 15), and the read-to-beat figure is provisional until the
+specification gives the hand-over count.

@@ -1,0 +1,1347 @@
+`timescale 1ns/1ps
+
+module rcg_tb;
+  import rcg_tb_pkg::*;
+
+  // read latency bound from the specification, with hand-over and reset lengths it does not yet state
+  localparam int FETCH_LEAD = 64;
+  localparam int READ_LATENCY = FETCH_LEAD + 24;
+  localparam int WRITE_HANDOVER_CYCLES = 4;
+  localparam real CORE_RESET_NS = 10.0;
+  localparam real CFG_RESET_NS = 10.0;
+  localparam real RDR_RESET_NS = 15.0;
+  localparam int UV_POINT = 14;
+  localparam int DEPTH_POINT = 26;
+
+  // bench camera geometry
+  localparam int IMAGE_WIDTH = 1024;
+  localparam int IMAGE_HEIGHT = 512;
+  localparam int CENTER_X = 520;
+  localparam int FOCAL_X = 272;
+  localparam int FOCAL_Y = 256;
+  localparam int DEPTH = 1024;
+
+  // clocks
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic rdr_clk = 1'b0;
+  real  core_period = 0.943;
+
+  // core_clk and cfg_clk come from one process, so their rising edges fall in one time step
+  initial begin
+    real high;
+    if ($value$plusargs("period_ns=%f", core_period))
+      $display("core_clk period %0.3f ns", core_period);
+    high = $floor(core_period * 500.0) / 1000.0;
+    forever begin
+      #(core_period - high);
+      core_clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #(high);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.37;
+    forever #1.25 rdr_clk = ~rdr_clk;
+  end
+
+  always_ff @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // resets
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic rdr_rst_n = 1'b0;
+
+  // design
+  logic         det_valid;
+  logic         det_ready;
+  logic [63:0]  det_data;
+  logic         crop_tvalid;
+  logic         crop_tready;
+  logic [63:0]  crop_tdata;
+  logic         crop_tlast;
+  logic [72:0]  crop_tuser;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [127:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [11:0]  s_axil_awaddr;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [11:0]  s_axil_araddr;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         irq;
+  logic [7:0]   scan_out;
+
+  rcg dut (
+    .core_clk       (core_clk),
+    .cfg_clk        (cfg_clk),
+    .rdr_clk        (rdr_clk),
+    .core_rst_n     (core_rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .rdr_rst_n      (rdr_rst_n),
+    .det_valid      (det_valid),
+    .det_ready      (det_ready),
+    .det_data       (det_data),
+    .crop_tvalid    (crop_tvalid),
+    .crop_tready    (crop_tready),
+    .crop_tdata     (crop_tdata),
+    .crop_tlast     (crop_tlast),
+    .crop_tuser     (crop_tuser),
+    .m_axi_arvalid  (m_axi_arvalid),
+    .m_axi_arready  (m_axi_arready),
+    .m_axi_araddr   (m_axi_araddr),
+    .m_axi_arlen    (m_axi_arlen),
+    .m_axi_rvalid   (m_axi_rvalid),
+    .m_axi_rready   (m_axi_rready),
+    .m_axi_rdata    (m_axi_rdata),
+    .m_axi_rresp    (m_axi_rresp),
+    .m_axi_rlast    (m_axi_rlast),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .irq            (irq),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out)
+  );
+
+  // partners
+  rcg_tb_det u_det (
+    .clk   (rdr_clk),
+    .rst_n (rdr_rst_n),
+    .valid (det_valid),
+    .ready (det_ready),
+    .data  (det_data)
+  );
+
+  rcg_tb_crop u_crop (
+    .clk    (core_clk),
+    .rst_n  (core_rst_n),
+    .tvalid (crop_tvalid),
+    .tready (crop_tready),
+    .tdata  (crop_tdata),
+    .tlast  (crop_tlast),
+    .tuser  (crop_tuser)
+  );
+
+  rcg_tb_mem u_mem (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast)
+  );
+
+  rcg_tb_axil u_axil (
+    .clk     (cfg_clk),
+    .rst_n   (cfg_rst_n),
+    .awvalid (s_axil_awvalid),
+    .awready (s_axil_awready),
+    .awaddr  (s_axil_awaddr),
+    .wvalid  (s_axil_wvalid),
+    .wready  (s_axil_wready),
+    .wdata   (s_axil_wdata),
+    .wstrb   (s_axil_wstrb),
+    .bvalid  (s_axil_bvalid),
+    .bready  (s_axil_bready),
+    .bresp   (s_axil_bresp),
+    .arvalid (s_axil_arvalid),
+    .arready (s_axil_arready),
+    .araddr  (s_axil_araddr),
+    .rvalid  (s_axil_rvalid),
+    .rready  (s_axil_rready),
+    .rdata   (s_axil_rdata),
+    .rresp   (s_axil_rresp)
+  );
+
+  // no port takes a transfer while its domain is in reset
+  task automatic check_core_quiet(string when);
+    if (crop_tvalid || m_axi_arvalid || m_axi_rready)
+      fail($sformatf("core port active %0s with core_rst_n low (tvalid %0d arvalid %0d rready %0d)",
+                     when, crop_tvalid, m_axi_arvalid, m_axi_rready));
+  endtask
+
+  task automatic check_cfg_quiet(string when);
+    if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)
+      fail($sformatf("AXI4-Lite slave active %0s with cfg_rst_n low", when));
+  endtask
+
+  always @(posedge core_clk)
+    if (!core_rst_n)
+      check_core_quiet("at a core_clk edge");
+
+  always @(posedge cfg_clk)
+    if (!cfg_rst_n)
+      check_cfg_quiet("at a cfg_clk edge");
+
+  always @(posedge rdr_clk)
+    if (!rdr_rst_n && det_ready)
+      fail("det_ready high at an rdr_clk edge with rdr_rst_n low");
+
+  always @(negedge core_rst_n) begin
+    #0.01;
+    if (!core_rst_n)
+      check_core_quiet("as the reset is asserted");
+  end
+
+  always @(negedge cfg_rst_n) begin
+    #0.01;
+    if (!cfg_rst_n)
+      check_cfg_quiet("as the reset is asserted");
+  end
+
+  always @(negedge rdr_rst_n) begin
+    #0.01;
+    if (!rdr_rst_n && det_ready)
+      fail("det_ready high as rdr_rst_n is asserted");
+  end
+
+  // register access
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, int want = RESP_OKAY,
+                           logic [3:0] strobe = 4'hF);
+    int resp;
+    u_axil.write(address, data, resp, strobe);
+    if (resp != want)
+      fail($sformatf("write of %h to %h answered %0d, expected %0d", data, address, resp, want));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    int resp;
+    u_axil.read(address, data, resp);
+    if (resp != RESP_OKAY)
+      fail($sformatf("read of %h answered %0d", address, resp));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] want, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== want)
+      fail($sformatf("%0s (%h) reads %h, expected %h", what, address, data, want));
+  endtask
+
+  task automatic read_counter(int index, output int value);
+    logic [31:0] data;
+    reg_read(REG_COUNT + 12'(4 * index), data);
+    value = int'(data);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // bench stimulus: a pinhole camera whose depth row is z alone, so every box is exact
+  int class_width[16] = '{0, 256, 256, 1024, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+  int class_height[16] = '{0, 960, 256, 1024, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+
+  function automatic int stride_of(int cam, int level);
+    return (ceil_shift(IMAGE_WIDTH, level) + 15) / 16 * 16 + 16 * (cam + 1);
+  endfunction
+
+  function automatic longint base_of(int cam, int level);
+    return (cam == 3 ? 40'h5A_0000_0000 : 40'h0) + (longint'(cam + 1) << 24) + (longint'(level) << 21);
+  endfunction
+
+  task automatic configure_camera(int cam, int levels = 6);
+    logic [31:0] p [12];
+    p = '{default: 32'h0};
+    p[0] = 32'(FOCAL_X << UV_POINT);
+    p[2] = 32'(CENTER_X << UV_POINT);
+    p[5] = 32'(FOCAL_Y << UV_POINT);
+    p[10] = 32'(1 << DEPTH_POINT);
+    for (int k = 0; k < 12; k++)
+      reg_write(cam_reg(cam, CAM_P + 4 * k), p[k]);
+    reg_write(cam_reg(cam, CAM_IMG_SIZE), 32'(IMAGE_WIDTH | IMAGE_HEIGHT << 16));
+    reg_write(cam_reg(cam, CAM_FOCAL), 32'((FOCAL_X * 16) | (FOCAL_Y * 16) << 16));
+    reg_write(cam_reg(cam, CAM_NEAR), 32'd64);
+    reg_write(cam_reg(cam, CAM_LEVELS), 32'(levels));
+    for (int l = 0; l < 6; l++) begin
+      longint base;
+      base = base_of(cam, l);
+      reg_write(level_reg(cam, CAM_BASE_LO, l), base[31:0]);
+      reg_write(level_reg(cam, CAM_BASE_HI, l), 32'(base[39:32]));
+      reg_write(level_reg(cam, CAM_STRIDE, l), 32'(stride_of(cam, l)));
+    end
+  endtask
+
+  task automatic configure(logic [3:0] cameras, int age = 0, int lead = FETCH_LEAD);
+    reg_write(REG_CTRL, 32'h0);
+    for (int cam = 0; cam < 4; cam++)
+      if (cameras[cam])
+        configure_camera(cam);
+    for (int k = 1; k < 4; k++)
+      reg_write(REG_CLASS + 12'(4 * k), 32'(class_width[k] | class_height[k] << 16));
+    reg_write(REG_MERGE, 32'(128 | age << 8));
+    reg_write(REG_FETCH, 32'(lead));
+    reg_write(REG_IRQ_ENABLE, 32'hF);
+    reg_write(REG_CTRL, 32'(cameras));
+  endtask
+
+  // detections: column m and row v give the pixel (528 + 17 m, v) plus half a pixel
+  int next_id = 1;
+
+  function automatic logic [63:0] det_word(int x, int y, int z, int cls, int id);
+    return {12'(id), 4'(cls), 16'(z), 16'(y), 16'(x)};
+  endfunction
+
+  task automatic send_det(int column, int row, int cls, logic [3:0] cameras, bit wanted = 1'b1,
+                          output int id);
+    int u;
+    int w;
+    int h;
+    id = next_id;
+    next_id = next_id % 4095 + 1;
+    u_det.words.push_back(det_word(64 * column + 32, 4 * row + 2, DEPTH, cls, id));
+    u = CENTER_X + 17 * column + 8;
+    w = class_width[cls] * FOCAL_X / (256 * 8);
+    h = class_height[cls] * FOCAL_Y / (256 * 8);
+    for (int cam = 0; cam < 4; cam++) begin
+      if (cameras[cam]) begin
+        int x0;
+        int y0;
+        int x1;
+        int y1;
+        x0 = u - w / 2 < 0 ? 0 : u - w / 2;
+        y0 = row - h / 2 < 0 ? 0 : row - h / 2;
+        x1 = u - w / 2 + w - 1 > IMAGE_WIDTH - 1 ? IMAGE_WIDTH - 1 : u - w / 2 + w - 1;
+        y1 = row - h / 2 + h - 1 > IMAGE_HEIGHT - 1 ? IMAGE_HEIGHT - 1 : row - h / 2 + h - 1;
+        if (wanted)
+          expect_crop(cam, id, x0, y0, x1 - x0 + 1, y1 - y0 + 1);
+      end
+    end
+  endtask
+
+  task automatic send(int column, int row, int cls, logic [3:0] cameras);
+    int id;
+    send_det(column, row, cls, cameras, 1'b1, id);
+  endtask
+
+  // waits, each bounded
+  task automatic wait_pairs(int pairs, int limit = 40000);
+    int boxes;
+    int rejects;
+    longint deadline;
+    deadline = cycle + limit;
+    forever begin
+      read_counter(CNT_BOX, boxes);
+      read_counter(CNT_REJECT, rejects);
+      if (boxes + rejects >= pairs)
+        break;
+      if (cycle > deadline) begin
+        fail($sformatf("BOX_COUNT + REJECT_COUNT stays at %0d, %0d pairs sent", boxes + rejects, pairs));
+        break;
+      end
+      wait_cycles(16);
+    end
+  endtask
+
+  task automatic wait_crops(int count, int limit = 40000);
+    longint deadline;
+    deadline = cycle + limit;
+    while (crops.size() < count && cycle <= deadline)
+      @(posedge core_clk);
+    if (crops.size() < count)
+      fail($sformatf("%0d crops delivered, %0d expected", crops.size(), count));
+  endtask
+
+  task automatic wait_delivered(int limit = 40000);
+    longint deadline;
+    deadline = cycle + limit;
+    forever begin
+      int owed;
+      owed = 0;
+      foreach (expected[i])
+        owed += expected[i].may_be_lost ? 0 : 1;
+      if (owed == 0 || cycle > deadline)
+        break;
+      @(posedge core_clk);
+    end
+    check_all_delivered();
+  endtask
+
+  task automatic wait_idle(int limit = 40000);
+    logic [31:0] status;
+    longint deadline;
+    deadline = cycle + limit;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[4] && status[3:0] == 4'h0)
+        break;
+      if (cycle > deadline) begin
+        fail($sformatf("STATUS stays at %h, the core never goes idle", status));
+        break;
+      end
+      wait_cycles(16);
+    end
+  endtask
+
+  task automatic flush();
+    reg_write(REG_CMD, 32'h1);
+  endtask
+
+  task automatic check_counts(int want [8], string when);
+    for (int k = 0; k < 8; k++) begin
+      int value;
+      read_counter(k, value);
+      if (want[k] >= 0 && value != want[k])
+        fail($sformatf("counter %0d (%h) reads %0d %0s, expected %0d", k, REG_COUNT + 12'(4 * k),
+                       value, when, want[k]));
+    end
+  endtask
+
+  // resets
+  task automatic release_all();
+    fork
+      #(CORE_RESET_NS) core_rst_n = 1'b1;
+      #(CFG_RESET_NS) cfg_rst_n = 1'b1;
+      #(RDR_RESET_NS) rdr_rst_n = 1'b1;
+    join
+    wait_cycles(4);
+  endtask
+
+  // expected results written by the reference model
+  logic [44:0] case_regs [4096];
+  logic [64:0] case_dets [4096];
+  logic [73:0] case_users [256];
+  logic [64:0] case_pixels [256 * BEATS];
+  logic [32:0] case_counts [9];
+
+  task automatic replay_case(string name);
+    string folder;
+    int    fd;
+    int    first;
+    int    total;
+    int    count_want [8];
+    folder = {"tests/cases/", name, "/"};
+    fd = $fopen({folder, "counts.hex"}, "r");
+    if (fd == 0) begin
+      fail($sformatf("case %0s has no expected results in %0s", name, folder));
+      return;
+    end
+    $fclose(fd);
+    foreach (case_regs[i])
+      case_regs[i] = '1;
+    foreach (case_dets[i])
+      case_dets[i] = '1;
+    foreach (case_users[i])
+      case_users[i] = '1;
+    foreach (case_pixels[i])
+      case_pixels[i] = '1;
+    foreach (case_counts[i])
+      case_counts[i] = '1;
+    $readmemh({folder, "regs.hex"}, case_regs);
+    $readmemh({folder, "det.hex"}, case_dets);
+    $readmemh({folder, "tuser.hex"}, case_users);
+    $readmemh({folder, "pixels.hex"}, case_pixels);
+    $readmemh({folder, "counts.hex"}, case_counts);
+
+    // registers in file order, then the detections
+    reg_write(REG_CMD, 32'h2);
+    foreach (case_regs[i]) begin
+      if (case_regs[i][44])
+        break;
+      reg_write(case_regs[i][43:32], case_regs[i][31:0]);
+    end
+    first = crops.size();
+    total = 0;
+    foreach (case_users[i])
+      if (!case_users[i][73])
+        total++;
+    foreach (case_dets[i]) begin
+      if (case_dets[i][64])
+        break;
+      u_det.words.push_back(case_dets[i][63:0]);
+    end
+    wait_pairs(int'(case_counts[8][31:0]));
+    flush();
+    wait_crops(first + total);
+
+    // crops in model order
+    for (int k = 0; k < total && first + k < crops.size(); k++) begin
+      if (crops[first + k].user !== case_users[k][72:0])
+        fail($sformatf("case %0s crop %0d: TUSER %h, model %h (%0s)", name, k, crops[first + k].user,
+                       case_users[k][72:0], tuser_text(crops[first + k].info)));
+      for (int b = 0; b < BEATS; b++) begin
+        if (crops[first + k].beats[b] !== case_pixels[k * BEATS + b][63:0]) begin
+          fail($sformatf("case %0s crop %0d beat %0d: %h, model %h", name, k, b, crops[first + k].beats[b],
+                         case_pixels[k * BEATS + b][63:0]));
+          break;
+        end
+      end
+    end
+    wait_idle();
+    if (crops.size() != first + total)
+      fail($sformatf("case %0s: %0d crops, model %0d", name, crops.size() - first, total));
+    for (int k = 0; k < 8; k++)
+      count_want[k] = int'(case_counts[k][31:0]);
+    check_counts(count_want, {"after case ", name});
+    $display("case %0s: %0d crops compared with the model", name, total);
+  endtask
+
+  // leave the block disabled, idle and with cleared counters
+  task automatic quiesce();
+    reg_write(REG_CTRL, 32'h0);
+    flush();
+    wait_idle();
+    reg_write(REG_CMD, 32'h2);
+  endtask
+
+  task automatic run_case_only(string name);
+    $display("covers R1 (banking over the case's region shapes) and R4 (levels of merged boxes)");
+    replay_case(name);
+  endtask
+
+  // sustained run: the workload case, with its 480-beat region, at the longest supported read latency
+  task automatic run_workload();
+    logic [31:0] id_value;
+    int          lanes;
+    int          first;
+    int          beats_before;
+    longint      longest;
+    longint      shortest;
+    int          worst_regions;
+    longint      last_beat;
+    $display("covers R1 lanes and banking, R2 480-beat fetch and read latency, R3 read-to-beat");
+    reg_read(REG_ID, id_value);
+    lanes = int'(id_value[7:0]);
+    if (id_value[31:8] != 24'h5243_01 || !(lanes == 4 || lanes == 8))
+      fail($sformatf("ID reads %h", id_value));
+
+    u_mem.latency = READ_LATENCY;
+    first = crops.size();
+    beats_before = u_mem.beat_cycles.size();
+    replay_case("workload");
+    if (crops.size() < first + 3)
+      return;
+
+    // crop starts, skipping the first two while the pipeline fills
+    longest = 0;
+    shortest = 1 << 30;
+    worst_regions = 0;
+    for (int k = first; k < crops.size(); k++) begin
+      geometry_t g;
+      region_t   r;
+      g = geometry(crops[k].info.cam, 1'b0);
+      r = choose_region(crops[k].info.box_x, crops[k].info.box_y, crops[k].info.box_w, crops[k].info.box_h, g);
+      if (region_beats(r, g) == 480)
+        worst_regions++;
+      if (k >= first + 2) begin
+        longint gap;
+        gap = crops[k].start - crops[k - 1].start;
+        longest = gap > longest ? gap : longest;
+        shortest = gap < shortest ? gap : shortest;
+      end
+    end
+    $display("%0d regions of 480 beats among %0d crops, read latency %0d cycles", worst_regions,
+             crops.size() - first, READ_LATENCY);
+    if (worst_regions == 0)
+      fail("the workload holds no 480-beat region");
+    $display("crop starts %0d to %0d cycles apart", shortest, longest);
+    $display("FIGURE crop_interval %0d", longest);
+    $display("FIGURE lanes %0d", lanes);
+    if (longest * lanes > 4096)
+      fail($sformatf("crop interval %0d at %0d lanes is over 4096 / lanes", longest, lanes));
+
+    // the first tile met an idle resampler with crop_tready high
+    begin
+      geometry_t g;
+      region_t   r;
+      g = geometry(crops[first].info.cam, 1'b0);
+      r = choose_region(crops[first].info.box_x, crops[first].info.box_y, crops[first].info.box_w,
+                        crops[first].info.box_h, g);
+      last_beat = u_mem.beat_cycles[beats_before + region_beats(r, g) - 1];
+      $display("last R beat of the first tile at cycle %0d, first crop_tvalid at %0d", last_beat,
+               crops[first].first_valid);
+      $display("FIGURE read_to_beat %0d", crops[first].first_valid - last_beat - WRITE_HANDOVER_CYCLES);
+    end
+    $display("most outstanding bursts %0d, beats held by m_axi_rready %0d", u_mem.max_outstanding,
+             u_mem.held_beats);
+  endtask
+
+  // crops owed by detections that a reset may have swallowed
+  task automatic reset_happened(bit all = 1'b0);
+    foreach (expected[i]) begin
+      bit queued;
+      queued = 1'b0;
+      foreach (u_det.words[j])
+        if (int'(u_det.words[j][63:52]) == expected[i].id)
+          queued = 1'b1;
+      if (all || !queued)
+        expected[i].may_be_lost = 1'b1;
+    end
+  endtask
+
+  // every detection taken has been paired and counted
+  task automatic wait_settled(int cameras, int limit = 40000);
+    longint deadline;
+    int     stable;
+    deadline = cycle + limit;
+    stable = 0;
+    forever begin
+      int detections;
+      int boxes;
+      int rejects;
+      wait_cycles(32);
+      read_counter(CNT_DET, detections);
+      read_counter(CNT_BOX, boxes);
+      read_counter(CNT_REJECT, rejects);
+      if (u_det.words.size() == 0 && !det_valid && boxes + rejects == cameras * detections)
+        stable++;
+      else
+        stable = 0;
+      if (stable == 3)
+        break;
+      if (cycle > deadline) begin
+        fail($sformatf("pairs never settle: DET_COUNT %0d, BOX_COUNT %0d, REJECT_COUNT %0d", detections, boxes,
+                       rejects));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_beat(int beat, int limit = 20000);
+    longint deadline;
+    deadline = cycle + limit;
+    while (u_crop.beat < beat && cycle <= deadline)
+      @(posedge core_clk);
+  endtask
+
+  task automatic pause_sub_cycle();
+    #($urandom_range(0, 940) / 1000.0);
+  endtask
+
+  // core_rst_n alone, three times in mid-traffic
+  task automatic run_reset_core();
+    int taken;
+    int delivered;
+    int want [8];
+    $display("covers R6 (FIFO reset from the core side) and R7 (handshakes at reset, outstanding reads, cut crops)");
+    u_mem.latency = 40;
+    u_crop.score_expected = 1'b1;
+    u_det.gap_percent = 30;
+    configure(4'hF);
+    for (int round = 0; round < 3; round++) begin
+      int pairs;
+      read_counter(CNT_BOX, pairs);
+      for (int k = 0; k < 4; k++)
+        send(k < 3 ? 16 * (k - 1) : 0, k < 3 ? 64 : 160, 2, 4'hF);
+      wait_pairs(pairs + 16);
+      flush();
+      wait_beat(100 + 200 * round);
+      pause_sub_cycle();
+      core_rst_n = 1'b0;
+
+      // words offered through the reset are taken only after it
+      for (int k = 0; k < 3; k++)
+        send(16 * (k - 1), 400, 1, 4'hF);
+      #(CORE_RESET_NS);
+      core_rst_n = 1'b1;
+      reset_happened();
+      taken = u_det.taken;
+      delivered = crops.size();
+      wait_settled(4);
+      flush();
+      wait_delivered();
+      wait_idle();
+      want = '{u_det.taken - taken, 4 * (u_det.taken - taken), 0, 4 * (u_det.taken - taken), -1,
+               crops.size() - delivered, 0, 0};
+      check_counts(want, $sformatf("after core reset %0d", round));
+      $display("core reset %0d: %0d crops after it, %0d crops cut", round, crops.size() - delivered, crops_cut);
+    end
+    if (crops_cut == 0)
+      fail("no core reset cut a crop");
+  endtask
+
+  // cfg_rst_n alone while crops are in flight
+  task automatic run_reset_cfg();
+    int          delivered;
+    int          resp;
+    logic [31:0] data;
+    int          pairs;
+    int          boxes;
+    int          rejects;
+    $display("covers R5 (a cfg reset seen by the core) and R7 (handshakes at reset, a cut AXI4-Lite write)");
+    u_mem.latency = 40;
+    u_crop.score_expected = 1'b1;
+    configure(4'hF);
+    for (int k = 0; k < 4; k++)
+      send(16 * (k % 3 - 1), 64 + 128 * k, 1, 4'hF);
+    wait_pairs(16);
+    flush();
+    wait_crops(2);
+    wait_beat(200);
+
+    // a write in flight when the reset arrives
+    fork
+      begin
+        int cut;
+        u_axil.write(REG_IRQ_ENABLE, 32'h3, cut);
+      end
+    join_none
+    @(posedge cfg_clk);
+    pause_sub_cycle();
+    cfg_rst_n = 1'b0;
+    regs_reset(1'b1);
+    u_crop.allow_old_config = 1'b1;
+    delivered = crops.size();
+    #(CFG_RESET_NS);
+    cfg_rst_n = 1'b1;
+    reset_happened();
+
+    // accesses from the first cfg_clk cycle after the reset
+    fork
+      u_axil.read(REG_ID, data, resp);
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+    join
+    if (resp != RESP_OKAY || data[31:8] != 24'h5243_01)
+      fail($sformatf("ID read right after cfg_rst_n answered %0d with %h", resp, data));
+    reg_expect(REG_IRQ_ENABLE, 32'h1, "IRQ_ENABLE written right after cfg_rst_n");
+    wait_idle();
+    $display("%0d crops finished after cfg_rst_n with the configuration they copied", crops.size() - delivered);
+    reg_expect(REG_CTRL, 32'h0, "CTRL after cfg_rst_n");
+    reg_expect(REG_MERGE, 32'h80, "MERGE after cfg_rst_n");
+    reg_expect(REG_FETCH, 32'd64, "FETCH after cfg_rst_n");
+    reg_expect(cam_reg(2, CAM_IMG_SIZE), 32'h0, "camera 2 IMG_SIZE after cfg_rst_n");
+    u_crop.allow_old_config = 1'b0;
+
+    // later crops need the configuration written again
+    configure(4'hF);
+    read_counter(CNT_BOX, boxes);
+    read_counter(CNT_REJECT, rejects);
+    pairs = boxes + rejects;
+    for (int k = 0; k < 2; k++)
+      send(16 * k, 300, 2, 4'hF);
+    wait_pairs(pairs + 8);
+    flush();
+    wait_delivered();
+  endtask
+
+  // rdr_rst_n alone while words are in the FIFO
+  task automatic run_reset_rdr();
+    int detections;
+    $display("covers R6 (ingress FIFO reset from the radar side) and R7 (handshakes at reset)");
+    u_mem.latency = 30;
+    u_crop.score_expected = 1'b1;
+    configure(4'h3);
+    for (int round = 0; round < 3; round++) begin
+      int taken;
+      int first_taken;
+      int old_value;
+      read_counter(CNT_DET, old_value);
+      u_det.gap_percent = 20 * round;
+      for (int k = 0; k < 6; k++)
+        send(16 * (k % 3 - 1), 64 + 128 * (k / 3), 2, 4'h3);
+      taken = u_det.taken;
+      first_taken = taken;
+      while (u_det.taken < taken + 3 + round)
+        @(posedge rdr_clk);
+      #(0.2 + 0.7 * round);
+      rdr_rst_n = 1'b0;
+      #(RDR_RESET_NS);
+      rdr_rst_n = 1'b1;
+      reset_happened();
+      taken = u_det.taken;
+      wait_settled(2);
+      read_counter(CNT_DET, detections);
+      if (detections - old_value < u_det.taken - taken || detections - old_value > u_det.taken - first_taken)
+        fail($sformatf("DET_COUNT grew by %0d around rdr reset %0d, %0d words taken after it",
+                       detections - old_value, round, u_det.taken - taken));
+      flush();
+      wait_delivered();
+      $display("rdr reset %0d: %0d words dropped by the partner, DET_COUNT grew by %0d", round, u_det.dropped,
+               detections - old_value);
+    end
+  endtask
+
+  // all three resets at once, at random points and in each cycle of a crossing
+  task automatic run_reset_all();
+    int          resp;
+    logic [31:0] data;
+    int          want [8];
+    $display("covers R6 (both halves of the FIFO reset together) and R7, from random states");
+    u_crop.score_expected = 1'b1;
+    for (int round = 0; round < 12; round++) begin
+      int taken;
+      int delivered;
+      int id;
+      u_mem.latency = $urandom_range(10, 60);
+      configure(4'h1);
+      for (int k = 0; k < 3; k++)
+        send(16 * (k - 1), 100 + 100 * k, 2, 4'h1);
+      if (round == 0) begin
+        wait_cycles($urandom_range(0, 2000));
+      end else if (round < 9) begin
+        // each core cycle of a word crossing from rdr_clk
+        taken = u_det.taken;
+        while (u_det.taken == taken)
+          @(posedge rdr_clk);
+        wait_cycles(round - 1);
+      end else begin
+        // each core cycle of a command crossing from cfg_clk
+        int index;
+        index = u_axil.writes_issued;
+        fork
+          begin
+            int cut;
+            u_axil.write(REG_CMD, 32'h1, cut);
+          end
+        join_none
+        while (!u_axil.data_accept.exists(index))
+          @(posedge core_clk);
+        wait_cycles(round - 9);
+      end
+      pause_sub_cycle();
+      core_rst_n = 1'b0;
+      cfg_rst_n = 1'b0;
+      rdr_rst_n = 1'b0;
+      regs_reset(1'b0);
+      #(RDR_RESET_NS);
+      core_rst_n = 1'b1;
+      cfg_rst_n = 1'b1;
+      rdr_rst_n = 1'b1;
+
+      // words still queued arrive with every camera disabled, so they are counted and dropped
+      reset_happened(1'b1);
+      delivered = crops.size();
+      u_axil.read(REG_ID, data, resp);
+      if (resp != RESP_OKAY || data[31:8] != 24'h5243_01)
+        fail($sformatf("ID read right after the resets answered %0d with %h", resp, data));
+      while (u_det.words.size() != 0 || det_valid)
+        @(posedge core_clk);
+      wait_cycles(40);
+      read_counter(CNT_DET, taken);
+      configure(4'h1);
+      send_det(0, 400, 2, 4'h1, 1'b1, id);
+      wait_pairs(1);
+      flush();
+      wait_delivered();
+      wait_idle();
+      want = '{taken + 1, 1, 0, 1, 0, crops.size() - delivered, 0, 0};
+      check_counts(want, $sformatf("after reset round %0d", round));
+    end
+  endtask
+
+  // crop_tready low for 1,000 cycles at each beat phase, at beat 511 and across a crop boundary
+  longint flow_check_until;
+
+  always @(posedge core_clk)
+    if (cycle <= flow_check_until && crop_tready && !crop_tvalid && u_crop.beat != 0)
+      fail("a gap in the crop stream after crop_tready returned");
+
+  task automatic run_backpressure();
+    int stalls_seen;
+    $display("covers R8 (crop_tready backpressure)");
+    u_mem.latency = 30;
+    u_mem.arready_percent = 60;
+    u_mem.rvalid_percent = 70;
+    u_crop.score_expected = 1'b1;
+    configure(4'hF);
+    for (int k = 0; k < 8; k++)
+      u_crop.stall_after.push_back(BEATS * k + 64 * k + k + 8);
+    u_crop.stall_after.push_back(BEATS * 8 + BEATS - 1);
+    u_crop.stall_after.push_back(BEATS * 10);
+    u_crop.stall_cycles = 1000;
+    for (int k = 0; k < 4; k++)
+      send(16 * (k % 3 - 1), 64 + 128 * k, 2, 4'hF);
+    wait_pairs(16);
+    flush();
+    stalls_seen = 0;
+    while (u_crop.stall_after.size() > 0 || u_crop.stall_left > 0) begin
+      longint last_end;
+      last_end = u_crop.stall_end;
+      @(posedge core_clk);
+      if (u_crop.stall_end != last_end) begin
+        stalls_seen++;
+        flow_check_until = u_crop.stall_end + 8;
+      end
+      if (cycle > 60000) begin
+        fail("stall plan never completed");
+        break;
+      end
+    end
+    $display("%0d stalls of %0d cycles", stalls_seen, u_crop.stall_cycles);
+    u_crop.ready_percent = 50;
+    wait_delivered();
+    u_crop.ready_percent = 100;
+  endtask
+
+  // SLVERR on one beat, the 4 KB rule and an oversize region
+  task automatic run_axi_errors();
+    int          id;
+    longint      error_address;
+    logic [31:0] status;
+    int          want [8];
+    $display("covers R7 (a read error reaches TUSER and the counters) and R2 (bursts split at 4 KB)");
+    u_mem.latency = 25;
+    u_crop.score_expected = 1'b1;
+    configure_camera(0, 1);
+    configure(4'h8);
+    reg_write(REG_CTRL, 32'h9);
+
+    // camera 3's region of detection A holds one SLVERR beat, and its row 184 crosses 4 KB
+    send(0, 200, 1, 4'h9);
+    error_address = (base_of(3, 0) + longint'(147) * stride_of(3, 0) + 511) & ~longint'(15);
+    u_mem.error_addresses.push_back(error_address);
+    send(16, 64, 1, 4'h9);
+
+    // a class-3 box needs level 1, which camera 0 does not store
+    send_det(-16, 320, 3, 4'h8, 1'b1, id);
+    wait_pairs(6);
+    flush();
+    wait_delivered();
+    wait_idle();
+    want = '{3, 6, 0, 6, 0, 5, 1, 1};
+    check_counts(want, "after the error run");
+    if (mem_error_words.size() != 1)
+      fail("the SLVERR beat was never read");
+    $display("%0d bursts ended on a 4 KB boundary", u_mem.page_ends);
+    if (u_mem.page_ends == 0)
+      fail("no burst was split at a 4 KB boundary");
+
+    // interrupt
+    reg_expect(REG_IRQ_STATUS, 32'h7, "IRQ_STATUS after crops, a region error and a read error");
+    if (!irq)
+      fail("irq low with IRQ_STATUS bits enabled");
+    reg_write(REG_IRQ_STATUS, 32'h3);
+    reg_expect(REG_IRQ_STATUS, 32'h4, "IRQ_STATUS after clearing bits 0 and 1");
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    wait_cycles(4);
+    if (irq)
+      fail("irq high with only disabled bits set");
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    wait_cycles(4);
+    if (!irq)
+      fail("irq low with the read error bit set and enabled");
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    wait_cycles(4);
+    reg_read(REG_IRQ_STATUS, status);
+    if (status != 32'h0 || irq)
+      fail($sformatf("IRQ_STATUS %h and irq %0d after clearing every bit", status, irq));
+  endtask
+
+  // crops of one camera and one of the bench's detection IDs
+  function automatic int crops_of(int cam, int id, int from, output crop_t found);
+    int count;
+    count = 0;
+    for (int k = from; k < crops.size(); k++) begin
+      if (crops[k].info.cam == cam && crops[k].info.id == id) begin
+        found = crops[k];
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic run_merge();
+    int     first;
+    int     pairs;
+    int     id_a;
+    int     id_b;
+    int     folds;
+    crop_t  crop;
+    longint taken_cycle;
+    $display("covers R4 (a fold that moves the union to level 1), a flush during a fold and age eviction");
+    replay_case("merge");
+    quiesce();
+    configure(4'h1);
+
+    // two 34 x 120 boxes 12 rows apart fold into 34 x 132, which needs level 1
+    first = crops.size();
+    send_det(0, 200, 1, 4'h1, 1'b0, id_a);
+    send_det(0, 212, 1, 4'h1, 1'b0, id_b);
+    wait_pairs(2);
+    flush();
+    wait_crops(first + 1);
+    wait_idle();
+    if (crops_of(0, id_a, first, crop) != 1 || crops.size() != first + 1)
+      fail("the folded pair did not leave as one crop");
+    else if (crop.info.box_x != 511 || crop.info.box_y != 140 || crop.info.box_w != 34 || crop.info.box_h != 132 ||
+             crop.info.level != 1)
+      fail($sformatf("union crop %0s, expected box 511,140 34x132 at level 1", tuser_text(crop.info)));
+    read_counter(CNT_FOLD, folds);
+    if (folds != 1)
+      fail($sformatf("FOLD_COUNT %0d after one fold", folds));
+
+    // a flush written at several points around the second box's fold
+    for (int delay = 0; delay < 10; delay += 2) begin
+      int taken;
+      int alone;
+      int union_count;
+      crop_t crop_b;
+      first = crops.size();
+      read_counter(CNT_BOX, pairs);
+      send_det(-16, 100, 2, 4'h1, 1'b0, id_a);
+      wait_pairs(pairs + 1);
+      taken = u_det.taken;
+      send_det(-16, 104, 2, 4'h1, 1'b0, id_b);
+      while (u_det.taken == taken)
+        @(posedge rdr_clk);
+      wait_cycles(3 * delay);
+      flush();
+      wait_pairs(pairs + 2);
+      wait_cycles(200);
+      flush();
+      wait_idle();
+      union_count = crops_of(0, id_a, first, crop);
+      alone = crops_of(0, id_b, first, crop_b);
+      if (union_count != 1 || crops.size() != first + 1 + alone)
+        fail($sformatf("flush %0d cycles into a fold gave %0d crops", 3 * delay, crops.size() - first));
+      else if (alone == 0 && (crop.info.box_y != 84 || crop.info.box_h != 36))
+        fail($sformatf("flush during a fold: union %0s, expected rows 84 to 119", tuser_text(crop.info)));
+      else if (alone == 1 && (crop.info.box_y != 84 || crop.info.box_h != 32 || crop_b.info.box_y != 88))
+        fail($sformatf("flush before the fold: %0s then %0s", tuser_text(crop.info), tuser_text(crop_b.info)));
+      $display("flush %0d cycles after the second word: %0s", 3 * delay,
+               alone == 0 ? "folded, then evicted" : "evicted, then the second box opened its own entry");
+    end
+
+    // age limit of 1,024 cycles
+    quiesce();
+    reg_write(REG_MERGE, 32'h180);
+    reg_write(REG_CTRL, 32'h1);
+    first = crops.size();
+    send_det(16, 300, 2, 4'h1, 1'b0, id_a);
+    while (u_det.words.size() != 0 || det_valid)
+      @(posedge core_clk);
+    taken_cycle = cycle;
+    wait_crops(first + 1, 5000);
+    if (crops.size() > first) begin
+      longint age;
+      age = crops[first].first_valid - taken_cycle;
+      $display("aged box left as a crop %0d cycles after its word was taken", age);
+      if (age < 1024 || age > 1024 + 2000)
+        fail($sformatf("age eviction after %0d cycles, limit 1,024", age));
+    end
+  endtask
+
+  // camera 2 reconfigured while cameras 0, 1 and 3 run
+  task automatic run_reconfig();
+    logic [31:0] status;
+    int          others;
+    int          first;
+    $display("covers R9 (one camera reconfigured while the others run)");
+    u_mem.latency = 30;
+    u_axil.ready_percent = 60;
+    u_axil.skew_percent = 40;
+    u_crop.score_expected = 1'b1;
+    configure(4'hF);
+    for (int k = 0; k < 4; k++)
+      send(16 * (k % 3 - 1), 64 + 128 * k, 2, 4'hF);
+    wait_pairs(16);
+    flush();
+    wait_crops(1);
+    reg_write(REG_CTRL, 32'hB);
+    reg_read(REG_STATUS, status);
+    if (!status[2])
+      fail("camera 2 not busy with its crops queued");
+
+    // refused while busy or enabled
+    reg_write(REG_IRQ_STATUS, 32'h8);
+    reg_write(cam_reg(2, CAM_IMG_SIZE), 32'h0100_0100, RESP_SLVERR);
+    reg_write(level_reg(2, CAM_BASE_LO, 0), 32'h0, RESP_SLVERR);
+    reg_write(cam_reg(1, CAM_NEAR), 32'd1, RESP_SLVERR);
+    reg_expect(cam_reg(2, CAM_IMG_SIZE), 32'(IMAGE_WIDTH | IMAGE_HEIGHT << 16), "camera 2 IMG_SIZE after a refused write");
+    reg_expect(cam_reg(1, CAM_NEAR), 32'd64, "camera 1 NEAR after a refused write");
+    reg_read(REG_IRQ_STATUS, status);
+    if (!status[3])
+      fail("IRQ_STATUS bit 3 clear after refused writes");
+
+    // the others keep going while camera 2 drains
+    for (int k = 0; k < 2; k++)
+      send(16 * (k - 1), 260, 2, 4'hB);
+    first = crops.size();
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (!status[2])
+        break;
+      wait_cycles(32);
+      if (cycle > 60000) begin
+        fail("camera 2 stays busy");
+        break;
+      end
+    end
+    reg_write(level_reg(2, CAM_BASE_LO, 0), 32'(base_of(2, 0) + 'h4_0000));
+    reg_write(level_reg(2, CAM_STRIDE, 0), 32'(stride_of(2, 0) + 16));
+    reg_write(REG_CTRL, 32'hF);
+    others = 0;
+    for (int k = first; k < crops.size(); k++)
+      others += crops[k].info.cam != 2 ? 1 : 0;
+    $display("camera 2 rewritten and enabled again; %0d crops of other cameras meanwhile", others);
+
+    for (int k = 0; k < 2; k++)
+      send(16 * k, 300, 2, 4'hF);
+    wait_pairs(16 + 6 + 8);
+    flush();
+    wait_delivered();
+  endtask
+
+  // register rules, and events and commands in both core phases of a cfg_clk cycle
+  task automatic run_registers();
+    logic [31:0] data;
+    int          resp;
+    int          want [8];
+    int          phases [2];
+    int          id;
+    int          cleared_at [int];
+    $display("covers R5 (events and commands between core_clk and cfg_clk)");
+
+    // reset values
+    reg_expect(REG_CTRL, 32'h0, "CTRL");
+    reg_expect(REG_STATUS, 32'h10, "STATUS");
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS");
+    reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
+    reg_expect(REG_MERGE, 32'h80, "MERGE");
+    reg_expect(REG_FETCH, 32'd64, "FETCH");
+    for (int k = 0; k < 8; k++)
+      reg_expect(REG_COUNT + 12'(4 * k), 32'h0, "a counter");
+    reg_expect(REG_CLASS + 12'h3C, 32'h0, "CLASS_SIZE[15]");
+    reg_expect(cam_reg(3, CAM_STRIDE + 16 * 5), 32'h0, "camera 3 STRIDE[5]");
+
+    // a read and a write of MERGE taken at one edge
+    for (int round = 0; round < 4; round++) begin
+      int index_write;
+      int index_read;
+      logic [31:0] old_value;
+      logic [31:0] after;
+      longint written;
+      longint read_at;
+      old_value = round == 0 ? 32'h80 : 32'(16'h1000 + round - 1);
+      after = 32'(16'h1000 + round);
+      index_write = u_axil.writes_issued;
+      index_read = u_axil.reads_issued;
+      fork
+        u_axil.write(REG_MERGE, after, resp);
+        u_axil.read(REG_MERGE, data, resp);
+      join
+      written = u_axil.write_accept[index_write] > u_axil.data_accept[index_write] ?
+                u_axil.write_accept[index_write] : u_axil.data_accept[index_write];
+      read_at = u_axil.read_accept[index_read];
+      if (written == read_at && data != old_value)
+        fail($sformatf("read taken at the write's edge returned %h, the old value is %h", data, old_value));
+      if (read_at < written && data != old_value)
+        fail($sformatf("read taken before the write returned %h", data));
+      if (read_at > written && data != after)
+        fail($sformatf("read taken after the write returned %h", data));
+      $display("MERGE write and read taken %0d core cycles apart", read_at - written);
+    end
+
+    // strobes, reserved bits and addresses without a register
+    reg_write(REG_MERGE, 32'hFFFF_5AA5, RESP_OKAY, 4'h1);
+    reg_expect(REG_MERGE, 32'h0000_10A5, "MERGE after a write of byte 0 alone");
+    reg_write(REG_MERGE, 32'h80);
+    reg_write(REG_FETCH, 32'hFFFF_FFFF);
+    reg_expect(REG_FETCH, 32'h3FF, "FETCH after writing ones");
+    reg_write(REG_FETCH, 32'd64);
+    reg_write(REG_CTRL, 32'hFFFF_FFF0);
+    reg_expect(REG_CTRL, 32'h0, "CTRL after writing reserved bits");
+    reg_write(12'h044, 32'h1234_5678);
+    reg_expect(12'h044, 32'h0, "an address without a register");
+    reg_write(REG_ID, 32'h0);
+    reg_read(REG_ID, data);
+    if (data[31:8] != 24'h5243_01)
+      fail($sformatf("ID reads %h after a write", data));
+
+    // locks while a camera is enabled
+    configure(4'h3);
+    reg_write(REG_MERGE, 32'h40, RESP_SLVERR);
+    reg_write(REG_CLASS + 12'h4, 32'h0, RESP_SLVERR);
+    reg_write(cam_reg(0, CAM_NEAR), 32'h0, RESP_SLVERR);
+    reg_expect(REG_MERGE, 32'h80, "MERGE after a refused write");
+    reg_expect(REG_IRQ_STATUS, 32'h8, "IRQ_STATUS after refused writes");
+    reg_write(REG_IRQ_STATUS, 32'h8);
+
+    // every event counted, with crops ending on both core phases
+    u_crop.score_expected = 1'b1;
+    u_crop.ready_percent = 70;
+    for (int k = 0; k < 4; k++)
+      send(16 * (k % 3 - 1), 64 + 128 * (k / 3), 2, 4'h3);
+    send_det(-16, 68, 2, 4'h3, 1'b0, id);
+    u_det.words.push_back(det_word(32, 32, -DEPTH, 2, 4000));
+    u_det.words.push_back(det_word(64 * 40 + 32, 258, DEPTH, 2, 4001));
+    foreach (expected[i])
+      if (expected[i].box_y == 48 && expected[i].box_x == 239) begin
+        expected[i].box_h = 36;
+      end
+    wait_pairs(14);
+    flush();
+    wait_delivered();
+    wait_idle();
+    want = '{7, 14, 4, 10, 2, 8, 0, 0};
+    check_counts(want, "after the counting traffic");
+    phases = '{0, 0};
+    foreach (crops[k])
+      phases[crops[k].finish % 2]++;
+    $display("crops ended on core phases 0 and 1: %0d and %0d", phases[0], phases[1]);
+    if (phases[0] == 0 || phases[1] == 0)
+      fail("crop ends did not fall on both core phases");
+    reg_read(REG_IRQ_STATUS, data);
+    if (data[0] != 1'b1)
+      fail("IRQ_STATUS bit 0 clear after crops");
+
+    // clear command
+    reg_write(REG_CMD, 32'h2);
+    want = '{0, 0, 0, 0, 0, 0, 0, 0};
+    check_counts(want, "after CMD bit 1");
+    reg_expect(REG_CMD, 32'h0, "CMD");
+
+    // crop-done event against a W1C of its bit, the two moved apart two core cycles at a time
+    u_crop.ready_percent = 100;
+    reg_write(REG_CTRL, 32'h1);
+    for (int step = -4; step <= 20; step += 2) begin
+      int     index;
+      int     boxes;
+      int     first;
+      longint accepted;
+      first = crops.size();
+      reg_write(REG_IRQ_STATUS, 32'h1);
+      reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS before the next crop");
+      read_counter(CNT_BOX, boxes);
+      send(0, 300, 2, 4'h1);
+      wait_pairs(boxes + 1);
+      flush();
+      wait_beat(500);
+      u_crop.hold = 1'b1;
+      wait_cycles(10);
+      index = u_axil.writes_issued;
+      fork
+        begin
+          int cut;
+          if (step > 0)
+            wait_cycles(step);
+          u_axil.write(REG_IRQ_STATUS, 32'h1, cut);
+        end
+      join_none
+      if (step < 0)
+        wait_cycles(-step);
+      u_crop.hold = 1'b0;
+      wait_crops(first + 1);
+      while (!(u_axil.write_accept.exists(index) && u_axil.data_accept.exists(index)))
+        @(posedge core_clk);
+      accepted = u_axil.write_accept[index] > u_axil.data_accept[index] ? u_axil.write_accept[index] :
+                 u_axil.data_accept[index];
+      wait_cycles(40);
+      reg_read(REG_IRQ_STATUS, data);
+      cleared_at[int'(accepted - crops[first].finish)] = int'(data[0]);
+    end
+    begin
+      int last_set;
+      int first_clear;
+      last_set = -1000;
+      first_clear = 1000;
+      foreach (cleared_at[d]) begin
+        if (cleared_at[d] == 1 && d > last_set)
+          last_set = d;
+        if (cleared_at[d] == 0 && d < first_clear)
+          first_clear = d;
+      end
+      $display("W1C taken d core cycles after the last beat: bit still set up to d = %0d, clear from d = %0d",
+               last_set, first_clear);
+      if (last_set > first_clear)
+        fail("the crop-done bit depends on the clear's timing in no consistent order");
+
+      // the clear acts and the event is raised a few cycles after their port handshakes, so only the far ends are fixed
+      foreach (cleared_at[d]) begin
+        if (d <= -10 && cleared_at[d] == 0)
+          fail($sformatf("crop-done event lost to a clear taken %0d cycles before the last beat", -d));
+        if (d >= 10 && cleared_at[d] == 1)
+          fail($sformatf("crop-done bit still set after a clear %0d cycles after the last beat", d));
+      end
+      begin
+        int    earliest;
+        int    latest;
+        string table_text;
+        earliest = 1000;
+        latest = -1000;
+        table_text = "";
+        foreach (cleared_at[d]) begin
+          earliest = d < earliest ? d : earliest;
+          latest = d > latest ? d : latest;
+          table_text = {table_text, $sformatf(" %0d:%0d", d, cleared_at[d])};
+        end
+        $display("d:bit after the clear%0s", table_text);
+        if (earliest > -10 || latest < 10)
+          fail($sformatf("the clears spanned only d = %0d to %0d", earliest, latest));
+      end
+    end
+  endtask
+
+  // watchdog
+  initial begin
+    #200us;
+    fail("watchdog: the run did not finish in 200 us");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    string name;
+    regs_reset(1'b0);
+    if (!$value$plusargs("test=%s", name))
+      name = "workload";
+    $display("run %0s", name);
+    release_all();
+    case (name)
+      "workload":    run_workload();
+      "reset_core":  run_reset_core();
+      "reset_cfg":   run_reset_cfg();
+      "reset_rdr":   run_reset_rdr();
+      "reset_all":   run_reset_all();
+      "backpressure": run_backpressure();
+      "axi_errors":  run_axi_errors();
+      "boxes":       run_case_only("boxes");
+      "merge":       run_merge();
+      "reconfig":    run_reconfig();
+      "registers":   run_registers();
+      default:       fail($sformatf("no run named %0s", name));
+    endcase
+    wait_cycles(20);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d failures", failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
