@@ -123,12 +123,14 @@ stays high until ``tile_ready``.
    * - 3
      - ``tile_valid`` high
    * - 4
-     - resampler takes the tile and loads its first read address
+     - resampler, when idle, takes the tile
+   * - 5
+     - resampler's first read address in its bank address register
 
-The testbench subtracts these 4 cycles when it measures read-to-beat from the
-last R beat of a tile. The count assumes that the resampler takes a tile at
-the first edge at which it sees ``tile_valid`` and loads its read address at
-that edge.
+The testbench subtracts these 5 cycles when it measures read-to-beat from the
+last R beat of a tile. Edges 4 and 5 are the resampler's, which raises
+``tile_ready`` while idle and loads its first read address one edge after it
+takes the tile.
 
 Read latency and the crop interval
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -137,9 +139,9 @@ Read latency ``D`` is counted from the edge of an AR handshake to the first
 edge at which the burst's first beat can be taken. Let the resampler release
 a buffer at edge ``E`` and start reading the other one. The next crop's beats
 can be taken from ``E + 2``, and its 480 beats (34 by 120 at offset 15) end at
-``E + 481`` at the earliest. With the hand-over above, the resampler can start
-it at ``E + 485``, against ``E + 512`` when the crop it is reading ends, which
-leaves 27 cycles. The first request of the crop is taken at ``E - lead + 1``,
+``E + 481`` at the earliest. Fetch hands it over at ``E + 484``, and the
+resampler takes it at ``E + 485``, against ``E + 512`` when the crop it is
+reading ends, which leaves 27 cycles. The first request of the crop is taken at ``E - lead + 1``,
 so its data is waiting at ``E + 2`` when ``D <= lead + 1``, and the interval
 holds while ``D <= lead + 28``.
 

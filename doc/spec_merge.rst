@@ -31,8 +31,8 @@ Window entry
    * - due
      - 1
      - set when the age limit is reached, cleared when the entry opens
-   * - threshold
-     - 24
+   * - threshold sum and carry rows, low carry
+     - 49
      - when the entry opens, and two cycles after each fold
 
 The threshold is ``floor(F x area / 256)`` of the entry's box. Because the
@@ -42,6 +42,14 @@ threshold of ``B``. Storing the threshold instead of the area removes a
 multiplier from every entry. The stored value is only valid while F is
 constant. This holds because MERGE accepts a write only while the core is
 idle, which requires an empty window.
+
+The threshold is kept in carry-save form, as two 24-bit rows ``ts`` and ``tc``
+and one bit ``low``, and equals ``ts + tc + low``. The rows are the bits above
+2^8 of the two rows that the product tree leaves, and ``low`` is the carry out
+of their low bytes. The union threshold must be in the entry two cycles after
+the fold, and a carry-propagate add after the two multiplier trees does not
+fit in those two cycles. The add is done instead in the fold test, where it
+costs one more 3:2 level per threshold.
 
 Compare, select and update
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -57,27 +65,36 @@ table counts the edges after ``t``.
      - Loaded at the end of the cycle
    * - t + 1
      - In every entry: the overlap edges ``max(x0)``, ``min(x1)``, ``max(y0)``,
-       ``min(y1)``, the overlap width and height, and whether the entry is a
-       candidate (valid, same camera, width and height positive). For the box:
-       width, height and ``F x width``.
-     - Overlap width and height (13 bits each), the candidate flag and the
-       four corner comparisons that the union reuses. ``F x width`` and the
-       height of the box.
+       ``min(y1)``, the spans ``sw = min(x1) - max(x0)`` and
+       ``sh = min(y1) - max(y0)``, and whether the entry is a candidate
+       (valid, same camera, neither span negative). For the box: the spans,
+       and ``F x (span + 1)`` reduced by a 3:2 tree to two rows.
+     - Spans (12 bits each), the candidate flag and the four corner
+       comparisons that the union reuses. ``F x width`` as two 20-bit rows
+       and the height span of the box.
    * - t + 2
-     - In every candidate entry: the overlap area, 13 by 13 bits. For the box:
-       ``F x width x height``.
-     - Overlap area (25 bits) and the box threshold.
+     - In every candidate entry: ``overlap - 1 = sw x sh + sw + sh``, reduced
+       by a 3:2 tree from 14 rows to two. For the box: ``F x width x height``
+       reduced from 26 rows to two, and the carry out of their low bytes.
+     - Overlap rows (24 bits each) and the box threshold.
    * - t + 3
      - In every entry: the fold test against both thresholds, masked with the
        entry's current valid bit. Lowest folding index, else lowest free
        index, else the oldest entry. Entry write.
      - Corners of the folded entry, or every field of the opened entry.
    * - t + 4
-     - Width, height and ``F x width`` of the folded entry's new corners.
-     - ``F x width`` and height of the union.
+     - Spans and ``F x width`` of the folded entry's new corners.
+     - ``F x width`` rows and height span of the union.
    * - t + 5
      - Threshold of the union.
      - Threshold of the folded entry.
+
+The fold test for one threshold is ``s + c >= ts + tc + low``, where ``s`` and
+``c`` are the overlap rows. It is taken as bit 25 of
+``s + c + ~ts + ~tc + 2 - low``, with the complements over 24 bits, so two 3:2
+levels and one carry chain decide it. No row of either tree carries out of its
+width, because every total fits (``overlap - 1 < 2^24`` and
+``F x width x height < 2^32``).
 
 The next box can be taken at edge ``t + 3``. Its first cycle reads the corners
 written at that edge, and it reads the thresholds in its third cycle, at
@@ -145,12 +162,13 @@ The evicted entry passes through two stages before it is offered on
        smallest ``L`` at which the OR of both spans, shifted right by
        ``7 + L``, is 0, which is the rule ``ceil(w / 2^L) <= 128`` for both
        sides. Oversize when ``L`` is not below the camera's LEVELS.
-       ``img_w - 1`` and ``img_h - 1`` of the camera.
    * - request
-     - ``sw = (span >> L) + 1``, and
-       ``sx = min(x0 >> L, ((img_w - 1) >> L) - (span >> L))``, which equals
-       ``ceil(W / 2^L) - sw``. The same for ``y``. TUSER fields with box width
-       and height ``span + 1`` and start and error at 0.
+     - ``sw = (span >> L) + 1`` and ``sx = x0 >> L``, the same for ``y``.
+       TUSER fields with box width and height ``span + 1`` and start and error
+       at 0.
+
+The region needs no clamp to the level's image. A box inside the image has
+``x0 + w <= W``, so ``(x0 >> L) + ceil(w / 2^L) <= ceil(W / 2^L)``.
 
 A stage counts as free when either the level stage or the request register is
 empty. Both are registers, so the decision to evict never depends on
@@ -179,7 +197,7 @@ Clock gating
 Each entry has three gated clocks: the open fields, the corners (open or
 fold) and the threshold (open or the union write). The per-entry compare
 registers have one gate for the first cycle of the loop and one for the
-overlap area, which opens only for candidate entries. The box register, the
+overlap rows, which opens only for candidate entries. The box register, the
 box threshold, the fold select, the opening list and each request stage have
 their own gate. The valid and due flags and the control state run on the free
 clock because they are reset.

@@ -51,9 +51,9 @@ in magnitude for any focal length and principal point on a 4,096-pixel image.
 Arithmetic
 ^^^^^^^^^^
 
-#. The row sums ``U``, ``V`` and ``D`` are exact 40-bit values with 15, 15 and
-   27 fraction bits. The multipliers are unsigned, with the signed operands
-   offset by half their range and the offsets removed in the sum.
+#. The row sums ``U``, ``V`` and ``D`` are exact 39-bit values with 15, 15 and
+   27 fraction bits. Their magnitude is below 3 x 2^36 + 2^32, so no wider
+   word is needed.
 #. The pair is rejected when ``D <= NEAR x 2^20``. This compare is exact.
 #. ``D`` is written as ``m x 2^e`` with ``e`` the position of its highest set
    bit and ``m`` truncated to 17 bits (16 fraction bits).
@@ -160,10 +160,15 @@ margin.
 Pipeline
 ^^^^^^^^
 
-The unit takes a pair at most every third cycle. The three multipliers of the
-row sums and the other reused units serve one pair over three consecutive
-cycles, and the next pair reaches them three cycles later. A pair takes 11
-cycles from acceptance to the box register.
+The unit takes a pair at most every third cycle. Every multiplier recodes one
+operand in radix-4 Booth digits and reduces the partial products with a tree of
+3:2 compressors to a sum word and a carry word, which are registered. The
+carry-propagate add follows in the next cycle. The three dot-product
+multipliers, the other multipliers, the adders and the shifters each serve one
+pair over at most three consecutive cycles, and the next pair reaches them
+three cycles later. A stage register is read at most three cycles after it was
+loaded, so the pair's camera, class and ID are copied into a new slot register
+every three cycles. A pair takes 12 cycles from acceptance to the box register.
 
 .. list-table::
    :header-rows: 1
@@ -171,28 +176,43 @@ cycles from acceptance to the box register.
    * - Cycle after acceptance
      - Work
    * - 0 to 2
-     - products of the depth, u and v rows
+     - carry-save products of the depth, u and v rows
    * - 1 to 3
-     - row sums
+     - row sums ``D``, ``U`` and ``V``
    * - 2
-     - near-plane compare, normalization, class size times fx
+     - near-plane compare, exponent of ``D``, class width times fx
+       (carry-save)
    * - 3
-     - seed lookup, class size times fy
-   * - 4 to 6
-     - Newton-Raphson step
-   * - 5, 6
-     - scaling of u and width, then v and height
-   * - 7, 8
-     - products with ``r``: u and v, then width and height
+     - mantissa, class width times fx (add), class height times fy
+       (carry-save)
+   * - 4
+     - seed lookup, class height times fy (add)
+   * - 5
+     - ``m t`` (carry-save), scaling of ``U``
+   * - 6
+     - ``m t`` (add), ``t (1 - m t)`` (carry-save), scaling of ``V`` and
+       the width
+   * - 7
+     - reciprocal (add), scaling of the height
    * - 8
-     - off-image test
+     - u and v times ``r`` (carry-save)
    * - 9
-     - size rounding and clamps
+     - u and v (add), width and height times ``r`` (carry-save)
    * - 10
+     - width and height (add), size rounding and clamps, off-image test
+   * - 11
      - box corners, box register
 
-The whole pipeline stops together while the box register holds a box that
-merge has not taken and another box is due, so no reused unit ever sees two
-pairs at once and no box is lost. ``busy`` has a bit set for every camera with
-a pair in the pipeline or a box in the box register. A purge clears every
-stage and the box register, and pairs cleared this way are not counted.
+In cycle 6 the error ``1 - m t`` is not negated. The unit forms
+``t x ~low + t``, where ``low`` holds the ten bits of ``m t`` that define the
+error, because the bound on ``|1 - m t|`` guarantees that ``~low + 1`` never
+wraps. The rounding half of the size is added as one more row of the
+carry-save tree in cycle 9.
+
+Every stage register is clocked through an ``rcg_clock_gate`` that is enabled
+in the cycles in which the register loads, and the whole pipeline stops
+together while the box register holds a box that merge has not taken and
+another box is due. No shared unit ever sees two pairs at once and no box is
+lost. ``busy`` has a bit set for every camera with a pair in the pipeline or a
+box in the box register. A purge clears every stage and the box register, and
+pairs cleared this way are not counted.

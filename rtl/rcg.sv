@@ -81,6 +81,18 @@ module rcg
     .rst_n_out (rdr_rst_sync_n)
   );
 
+  // The register file enters reset two cfg_clk edges after the cfg reset
+  // asserts, so the core has stopped taking new crops by the time the
+  // configuration returns to its reset values.
+  logic cfg_regs_rst_n;
+
+  rcg_sync u_cfg_hold (
+    .clk   (cfg_clk),
+    .rst_n (1'b1),
+    .d     (cfg_rst_sync_n),
+    .q     (cfg_regs_rst_n)
+  );
+
   // cfg reset seen by the core: drop queued work
   logic cfg_run;
   logic purge;
@@ -312,28 +324,41 @@ module rcg
   end
 
   // register file
+  logic regs_awready;
+  logic regs_wready;
+  logic regs_bvalid;
+  logic regs_arready;
+  logic regs_rvalid;
+
+  // no AXI4-Lite handshake while the cfg domain is in reset
+  assign s_axil_awready = regs_awready & cfg_rst_sync_n;
+  assign s_axil_wready = regs_wready & cfg_rst_sync_n;
+  assign s_axil_bvalid = regs_bvalid & cfg_rst_sync_n;
+  assign s_axil_arready = regs_arready & cfg_rst_sync_n;
+  assign s_axil_rvalid = regs_rvalid & cfg_rst_sync_n;
+
   rcg_regs #(
     .LANES (LANES)
   ) u_regs (
     .cfg_clk        (cfg_clk),
-    .cfg_rst_n      (cfg_rst_sync_n),
+    .cfg_rst_n      (cfg_regs_rst_n),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_sync_n),
     .test_mode      (test_mode),
     .s_axil_awvalid (s_axil_awvalid),
-    .s_axil_awready (s_axil_awready),
+    .s_axil_awready (regs_awready),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_wvalid  (s_axil_wvalid),
-    .s_axil_wready  (s_axil_wready),
+    .s_axil_wready  (regs_wready),
     .s_axil_wdata   (s_axil_wdata),
     .s_axil_wstrb   (s_axil_wstrb),
-    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bvalid  (regs_bvalid),
     .s_axil_bready  (s_axil_bready),
     .s_axil_bresp   (s_axil_bresp),
     .s_axil_arvalid (s_axil_arvalid),
-    .s_axil_arready (s_axil_arready),
+    .s_axil_arready (regs_arready),
     .s_axil_araddr  (s_axil_araddr),
-    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rvalid  (regs_rvalid),
     .s_axil_rready  (s_axil_rready),
     .s_axil_rdata   (s_axil_rdata),
     .s_axil_rresp   (s_axil_rresp),

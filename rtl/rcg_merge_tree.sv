@@ -38,8 +38,9 @@ module rcg_merge_tree #(
     assign tree[0][r] = rows[r];
   end
 
-  // rows taken three at a time, the rest passed down; the carries shifted out
-  // at the top are always 0 because every caller's total fits in WIDTH bits
+  // rows taken three at a time and the rest passed down
+  // a carry shifted out of the top bit is dropped, which is exact because every
+  // caller's total fits in WIDTH bits
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     localparam int COUNT = rows_at(s);
     localparam int GROUPS = COUNT / 3;

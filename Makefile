@@ -1,0 +1,7 @@
+export THREADS ?= 8
+
+.PHONY: all synth floorplan place ci-flow clean-flow
+
+all: place
+
+include flow/flow.mk

@@ -1,0 +1,95 @@
+set shift_period 10000
+set core_period 943
+
+# tester clocks
+# The tester drives all three clock ports from one 100 MHz source, so the
+# clocks are timed together in this mode.
+create_clock -name core_clk -period $shift_period [get_ports core_clk]
+create_clock -name cfg_clk -period $shift_period [get_ports cfg_clk]
+create_clock -name rdr_clk -period $shift_period [get_ports rdr_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# shift mode
+# test_mode bypasses the reset synchronizers and opens every clock gate, and
+# scan_en selects the shift path.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 5 [all_outputs]
+set_load 5 [all_inputs]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM has a typical view only, so it gets twice the cell derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+set rdr_outside [at_mean_arrival rdr_clk]
+
+# scan ports
+# A chain may sit in any of the three domains, so its ports are timed against
+# each clock, with 40% of the shift period outside the block.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+foreach outside [list $core_outside $cfg_outside $rdr_outside] {
+  set_input_delay {*}$outside -max 4000 -add_delay $scan_inputs
+  set_input_delay {*}$outside -min 0 -add_delay $scan_inputs
+  set_output_delay {*}$outside -max 4000 -add_delay $scan_outputs
+  set_output_delay {*}$outside -min 0 -add_delay $scan_outputs
+}
+
+# functional ports, held by the tester
+set det_inputs [get_ports {det_valid det_data[*]}]
+set_input_delay {*}$rdr_outside -max 1000 $det_inputs
+set_input_delay {*}$rdr_outside -min 0 $det_inputs
+set_output_delay {*}$rdr_outside -max 1000 [get_ports det_ready]
+set_output_delay {*}$rdr_outside -min 0 [get_ports det_ready]
+
+set core_inputs [get_ports {crop_tready m_axi_arready m_axi_rvalid m_axi_rdata[*] m_axi_rresp[*] m_axi_rlast}]
+set core_outputs [get_ports {crop_tvalid crop_tdata[*] crop_tlast crop_tuser[*]
+  m_axi_arvalid m_axi_araddr[*] m_axi_arlen[*] m_axi_rready}]
+set_input_delay {*}$core_outside -max 520 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 520 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+set cfg_inputs [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*]
+  s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
+set cfg_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready
+  s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*] irq}]
+set_input_delay {*}$cfg_outside -max 940 $cfg_inputs
+set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
+set_output_delay {*}$cfg_outside -max 940 $cfg_outputs
+set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
+
+# resets
+# With test_mode high the resets pass the synchronizers, so they are timed as
+# inputs of their own domain.
+set_input_delay {*}$core_outside -max 4000 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$cfg_outside -max 4000 [get_ports cfg_rst_n]
+set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
+set_input_delay {*}$rdr_outside -max 4000 [get_ports rdr_rst_n]
+set_input_delay {*}$rdr_outside -min 0 [get_ports rdr_rst_n]
+
+# ingress fifo crossing
+# The Gray pointers and the FIFO words keep the functional bound of one core
+# period and no hold check, because the two sides of the FIFO are clocked
+# through separate trees. Ports are left out, so scan_in keeps its budget.
+set rdr_registers [all_registers -clock rdr_clk]
+set core_registers [all_registers -clock core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $rdr_registers -to $core_registers
+set_max_delay $core_period -ignore_clock_latency -from $core_registers -to $rdr_registers
+set_false_path -hold -from $rdr_registers -to $core_registers
+set_false_path -hold -from $core_registers -to $rdr_registers

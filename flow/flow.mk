@@ -1,0 +1,93 @@
+DESIGN := rcg
+KIT := $(FLOW_HOME)/platforms/asap7
+export PLATFORM_VIEW := $(abspath build/platform/asap7)
+export RUN_DIR ?= build/$(DESIGN)
+export RTL ?= rtl/rcg_pkg.sv $(filter-out rtl/rcg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export SDC_FUNC := constraints/rcg_func.sdc
+export SDC_SHIFT := constraints/rcg_shift.sdc
+export SCAN_HOOK ?= $(wildcard flow/scan/stitch.tcl)
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+LOG = $(RUN_DIR)/logs
+FLOW_TCL := flow/config.tcl flow/settings.tcl flow/setup.tcl
+
+# A stage reruns only when the hash of its inputs changes, so touching a file
+# without changing it rebuilds nothing.
+define stamp
+	@mkdir -p $(@D) $(LOG) $(RUN_DIR)/reports
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+.DELETE_ON_ERROR:
+
+# platform view without the withdrawn 256x256 shape
+build/platform/asap7.hash: FORCE
+	$(call stamp,flow/flow.mk,$(shell cd $(KIT) && find . -type f | sort))
+
+build/platform/asap7/.done: build/platform/asap7.hash
+	rm -rf $(PLATFORM_VIEW)
+	cd $(KIT) && find . -type f ! -name 'fakeram7_256x256.*' | while read -r file; do \
+	  mkdir -p $(PLATFORM_VIEW)/$$(dirname $$file); \
+	  ln -s $(KIT)/$$file $(PLATFORM_VIEW)/$$file; \
+	done
+	touch $@
+
+# synthesis
+$(RUN_DIR)/synth.hash: build/platform/asap7/.done FORCE
+	$(call stamp,$(RTL) flow/synth.tcl flow/synth.abc flow/config.tcl,$(RTL))
+
+$(RUN_DIR)/synth.v: $(RUN_DIR)/synth.hash
+	yosys -q -l $(LOG)/synth.log -c flow/synth.tcl
+	flow/checks/no_256x256.sh $@
+
+# floorplan, macros, pins and taps
+$(RUN_DIR)/floorplan.hash: $(RUN_DIR)/synth.v FORCE
+	$(call stamp,$< $(FLOW_TCL) flow/floorplan.tcl flow/pins/south.txt flow/pins/north.txt,$(THREADS))
+
+$(RUN_DIR)/floorplan.odb: $(RUN_DIR)/floorplan.hash
+	$(OPENROAD) -log $(LOG)/floorplan.log flow/floorplan.tcl
+
+# power grid
+$(RUN_DIR)/pdn.hash: $(RUN_DIR)/floorplan.odb FORCE
+	$(call stamp,$< $(FLOW_TCL) flow/pdn.tcl,$(THREADS))
+
+$(RUN_DIR)/pdn.odb: $(RUN_DIR)/pdn.hash
+	$(OPENROAD) -log $(LOG)/pdn.log flow/pdn.tcl
+
+# global placement, then the scan hook
+$(RUN_DIR)/global_place.hash: $(RUN_DIR)/pdn.odb FORCE
+	$(call stamp,$< $(FLOW_TCL) flow/global_place.tcl $(SDC_FUNC) $(SCAN_HOOK),$(THREADS))
+
+$(RUN_DIR)/global_place.odb: $(RUN_DIR)/global_place.hash
+	$(OPENROAD) -log $(LOG)/global_place.log flow/global_place.tcl
+
+# repair and detailed placement
+$(RUN_DIR)/place.hash: $(RUN_DIR)/global_place.odb FORCE
+	$(call stamp,$< $(FLOW_TCL) flow/place.tcl $(SDC_FUNC),$(THREADS))
+
+$(RUN_DIR)/place.odb: $(RUN_DIR)/place.hash
+	$(OPENROAD) -log $(LOG)/place.log flow/place.tcl
+
+# placement reports and picture
+$(RUN_DIR)/report.hash: $(RUN_DIR)/place.odb FORCE
+	$(call stamp,$< $(FLOW_TCL) flow/report.tcl flow/picture.tcl $(SDC_FUNC),$(THREADS))
+
+$(RUN_DIR)/reports/place.txt: $(RUN_DIR)/report.hash
+	$(OPENROAD) -log $(LOG)/report.log flow/report.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -log $(LOG)/picture.log flow/picture.tcl
+
+synth: $(RUN_DIR)/synth.v
+floorplan: $(RUN_DIR)/pdn.odb
+place: $(RUN_DIR)/reports/place.txt
+
+ci-flow: $(RUN_DIR)/global_place.odb
+	$(OPENROAD) -log $(LOG)/check_floorplan.log flow/checks/floorplan.tcl
+	flow/checks/no_256x256.sh $(RUN_DIR)/synth.v
+
+clean-flow:
+	rm -rf $(RUN_DIR) build/platform
