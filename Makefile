@@ -5,3 +5,5 @@ export THREADS ?= 8
 all: place
 
 include flow/flow.mk
+
+include project.mk

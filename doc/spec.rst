@@ -174,7 +174,7 @@ Fetch may start the next region's reads before its target buffer is released,
 once the resampler has at most FETCH.lead cycles of reads left on that buffer.
 Read data that arrives before the release is held off with ``m_axi_rready``
 low. The crop interval of 512 cycles then holds for a 480-beat region at any
-read latency up to lead + 24 cycles, as long as the interconnect port can hold
+read latency up to lead + 28 cycles, as long as the interconnect port can hold
 the beats of the bursts issued ahead; the integration notes give the figure.
 
 Resampling

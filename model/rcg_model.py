@@ -123,8 +123,10 @@ def choose_region(box, cam):
                  if ceil_shift(width, level) <= SOURCE_MAX and ceil_shift(height, level) <= SOURCE_MAX)
     src_w = ceil_shift(width, level)
     src_h = ceil_shift(height, level)
-    src_x = min(box.x0 >> level, ceil_shift(cam["img_w"], level) - src_w)
-    src_y = min(box.y0 >> level, ceil_shift(cam["img_h"], level) - src_h)
+    src_x = box.x0 >> level
+    src_y = box.y0 >> level
+    assert src_x + src_w <= ceil_shift(cam["img_w"], level), "region leaves the level's image"
+    assert src_y + src_h <= ceil_shift(cam["img_h"], level), "region leaves the level's image"
     return Request(box, level, src_x, src_y, src_w, src_h, level >= cam["levels"])
 
 

@@ -329,13 +329,15 @@ module rcg
   logic regs_bvalid;
   logic regs_arready;
   logic regs_rvalid;
+  logic regs_irq;
 
-  // no AXI4-Lite handshake while the cfg domain is in reset
+  // no AXI4-Lite handshake or interrupt while the cfg domain is in reset
   assign s_axil_awready = regs_awready & cfg_rst_sync_n;
   assign s_axil_wready = regs_wready & cfg_rst_sync_n;
   assign s_axil_bvalid = regs_bvalid & cfg_rst_sync_n;
   assign s_axil_arready = regs_arready & cfg_rst_sync_n;
   assign s_axil_rvalid = regs_rvalid & cfg_rst_sync_n;
+  assign irq = regs_irq & cfg_rst_sync_n;
 
   rcg_regs #(
     .LANES (LANES)
@@ -362,7 +364,7 @@ module rcg
     .s_axil_rready  (s_axil_rready),
     .s_axil_rdata   (s_axil_rdata),
     .s_axil_rresp   (s_axil_rresp),
-    .irq            (irq),
+    .irq            (regs_irq),
     .core_cfg       (core_cfg),
     .cam_cfg        (cam_cfg),
     .flush          (flush),

@@ -71,14 +71,24 @@ module rcg_fetch_ar
   assign take = (state == IDLE) & head_valid & slot_free;
   assign head_pop = take;
 
+  logic [2:0]                       head_level;
+  cam_cfg_t                         head_camera;
+  logic [LEVELS-1:0][ADDR_W-1:0]    head_bases;
+  logic [LEVELS-1:0][15:0]          head_strides;
+
+  assign head_level = head.level;
+  assign head_camera = cam_cfg[head.user.cam];
+  assign head_bases = head_camera.base;
+  assign head_strides = head_camera.stride;
+
   always_ff @(posedge clk) begin
     if (take) begin
       region.src_w <= head.src_w;
       region.src_h <= head.src_h;
       region.user <= head.user;
-      base <= cam_cfg[head.user.cam].base[head.level];
-      stride <= cam_cfg[head.user.cam].stride[head.level];
-      multiplicand <= {12'd0, cam_cfg[head.user.cam].stride[head.level]};
+      base <= head_bases[head_level];
+      stride <= head_strides[head_level];
+      multiplicand <= {12'd0, head_strides[head_level]};
       multiplier <= head.src_y;
     end else if (state == MULTIPLY) begin
       multiplicand <= multiplicand << 1;

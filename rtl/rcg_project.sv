@@ -105,11 +105,19 @@ module rcg_project
     .gclk      (coef_clk)
   );
 
+  cam_cfg_t                             row_camera;
+  logic [2:0][4*COEF_W-1:0]             matrix;
+  logic [4*COEF_W-1:0]                  matrix_row;
+
+  assign row_camera = cam_cfg[row_cam];
+  assign matrix = row_camera.p;
+  assign matrix_row = matrix[row];
+
   always_ff @(posedge coef_clk) begin
     for (int j = 0; j < 3; j++) begin
-      coef[j] <= cam_cfg[row_cam].p[4 * row + j][COEF_TOP:COEF_LOW];
+      coef[j] <= matrix_row[j*COEF_W+COEF_LOW +: COEF_USED];
     end
-    offset <= cam_cfg[row_cam].p[4 * row + 3][COEF_W-1:COEF_LOW];
+    offset <= matrix_row[3*COEF_W+COEF_LOW +: OFFSET_USED];
   end
 
   // dot products, carry-save at ages 0 to 2 and added one age later
@@ -239,9 +247,19 @@ module rcg_project
     .gclk      (focal_operand_clk)
   );
 
+  logic [3:0]                           size_class;
+  logic [CLASSES-1:0][15:0]             class_widths;
+  logic [CLASSES-1:0][15:0]             class_heights;
+  cam_cfg_t                             focal_camera;
+
+  assign size_class = det0.cls;
+  assign class_widths = core_cfg.class_w;
+  assign class_heights = core_cfg.class_h;
+  assign focal_camera = cam_cfg[cam0];
+
   always_ff @(posedge focal_operand_clk) begin
-    class_size <= age[1] ? core_cfg.class_w[det0.cls] : core_cfg.class_h[det0.cls];
-    focal <= age[1] ? cam_cfg[cam0].fx : cam_cfg[cam0].fy;
+    class_size <= age[1] ? class_widths[size_class] : class_heights[size_class];
+    focal <= age[1] ? focal_camera.fx : focal_camera.fy;
   end
 
   rcg_project_booth #(

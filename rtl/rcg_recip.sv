@@ -21,14 +21,14 @@ module rcg_recip
 
   // seed = round(2^(SEED_W + SEED_INDEX_W + 1) / (2^(SEED_INDEX_W + 1) + 2 index + 1)), the
   // reciprocal at the middle of each mantissa interval
-  typedef logic [SEED_W-1:0] seed_table_t [ENTRIES];
+  typedef logic [ENTRIES*SEED_W-1:0] seed_table_t;
 
   function automatic seed_table_t seed_table();
     seed_table_t table_out;
     for (int index = 0; index < ENTRIES; index++) begin
       longint divisor;
       divisor = 2 * ENTRIES + 2 * index + 1;
-      table_out[index] = SEED_W'((2 * (longint'(1) << (SEED_W + SEED_INDEX_W + 1)) + divisor) / (2 * divisor));
+      table_out[index*SEED_W +: SEED_W] = SEED_W'((2 * (longint'(1) << (SEED_W + SEED_INDEX_W + 1)) + divisor) / (2 * divisor));
     end
     return table_out;
   endfunction
@@ -73,7 +73,7 @@ module rcg_recip
   logic [SEED_W-1:0] seed;
 
   always_ff @(posedge seed_clk) begin
-    seed <= SEED[mantissa[MANT_W-2 -: SEED_INDEX_W]];
+    seed <= SEED[mantissa[MANT_W-2 -: SEED_INDEX_W]*SEED_W +: SEED_W];
   end
 
   // m * seed, close to 1, kept only up to the ten bits that define the error
