@@ -154,3 +154,31 @@ Second round
      - Each buffer keeps an error flag; the crop is sent with TUSER bit 1 on
        every beat, counted, and raises irq.
      - ``axi_errors``
+
+Changes after the first placement
+---------------------------------
+
+The change below alters the plan, so it was worked through against the
+requirements in the same way before it was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Placed at SS, the merge window's fold test, priority select and entry
+       clock-gate enable in one cycle arrive at 1,711 ps against 872 ps
+       required, because the box registers fan out to sixteen compares spread
+       over the die.
+     - serious
+     - The fold bits and the select result are registered, the box registers
+       are copied once for every four entries, and the window takes one box
+       every five cycles. A burst of 16 detections seen by four cameras gives
+       at most 64 boxes, which pass in 320 cycles, well inside one 512-cycle
+       crop interval, so the crop rate is unchanged.
+     - ``workload`` (crop interval), ``merge``; placement run

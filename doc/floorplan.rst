@@ -26,33 +26,78 @@ A\ :sub:`macros` the SRAM area::
 The height step of 2.16 um is the least common multiple of the row height
 (0.27 um) and the M4 track pitch (0.048 um), so the SRAMs' M4 pins land on
 tracks when the SRAMs sit on the core's south edge. The die adds a margin of
-2.16 um on every side for the pins.
+2.16 um on every side for the pins. The script estimates the tap count from
+the tap spacing before the rows exist, which overstates it.
 
-.. list-table:: Outline from the planning figures
+.. list-table:: Outline from the synthesized netlist at LANES = 8
    :header-rows: 1
 
    * - Quantity
      - Value
      - Source
    * - Standard cells
-     - 5,500 um2
-     - planned 50,000 cells (estimate)
+     - 15,831.0 um2
+     - 129,833 cells, LEF footprints
    * - SRAMs
-     - 11,236 um2
+     - 11,235.8 um2
      - 8 x 16.72 x 84 um
    * - Taps and end caps
-     - 70 um2
-     - about 4,800 cells of 0.0146 um2
+     - 131 um2
+     - estimated 9,015 cells of 0.0146 um2 (6,658 were inserted)
    * - Core
-     - 311.04 x 108.00 um
-     - 33,612 um2 at 50%
+     - 399.600 x 136.080 um
+     - 54,378 um2 at 50%
    * - Die
-     - 315.36 x 112.32 um
+     - 403.920 x 140.400 um
      -
 
 The script recomputes these figures from the synthesized netlist on every
-run. They become the locked outline at RTL freeze, from the first synthesis of
-the complete RTL.
+run. They become the locked outline at RTL freeze. The core is 1.6 times the
+area of the planning estimate (311.04 x 108.00 um), because the complete RTL
+synthesizes to about 130,000 cells instead of 50,000.
+
+Unit areas
+----------
+
+The flat netlist keeps unit names only on registers. The floorplan script
+therefore gives every gate to the unit of the nearest register whose input
+cone contains it, and uses the resampler's share to size the lane column.
+Registers whose output is a net between units carry the top-level net name,
+so the gates in front of them count as top level.
+
+.. list-table:: Cell area by unit at LANES = 8
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+   * - merge
+     - 44,610
+     - 5,333.9
+   * - resample
+     - 35,462
+     - 3,796.3
+   * - project
+     - 15,877
+     - 1,850.7
+   * - regs
+     - 6,677
+     - 1,483.1
+   * - fetch
+     - 11,908
+     - 1,358.6
+   * - top level
+     - 12,114
+     - 1,390.2
+   * - ingress
+     - 1,414
+     - 356.7
+   * - tile buffer (registers)
+     - 1,530
+     - 224.8
+   * - pair, reset synchronizers
+     - 241
+     - 36.7
 
 Macro placement
 ---------------
@@ -86,20 +131,50 @@ read data registers and the select between the two buffers.
      - 4.32 um
      - two halos, covered by a hard placement blockage
    * - Lane column
-     - 27.0 um
-     - 14,000 planned resampler cells (1,540 um2) over 108 um at 55%
+     - 50.706 um
+     - resampler area over the core height at 55% (3,796.3 um2 / 136.08 um
+       / 0.55), rounded to whole sites
 
 The pairs are placed from the east edge of the core westwards: pair 3 is flush
 with the east edge, pair 2 backs onto it across a gap, the lane column follows,
 then pair 1, a gap and pair 0. Every SRAM is flush with the core's south edge
-and on the site grid. The front end takes the rest of the core west of pair 0
-(68 um from the planning figures), and the band of about 20 um north of the
-SRAMs carries the write bus eastwards and the read data to the lanes.
+and on the site grid. The front end takes the rest of the core west of pair 0,
+which is 132.894 um. The band of 49.9 um north of the SRAMs carries the write
+bus eastwards and the read data to the lanes, and takes front end logic too,
+since the front end holds 11,810 um2 of cells against 18,084 um2 of core west
+of pair 0.
 
-The merge window's compare-and-select is where congestion is expected, so its
-cells (``u_merge/*``) are padded by one site on each side in placement. With
-cells of about five sites this lowers their local density from the placement
-target of 60% to about 43%.
+.. list-table:: Column positions from the west edge of the core
+   :header-rows: 1
+
+   * - Column
+     - From
+     - To
+   * - front end
+     - 0
+     - 132.894 um
+   * - pair 0
+     - 132.894 um
+     - 184.734 um
+   * - pair 1
+     - 189.054 um
+     - 240.894 um
+   * - lane column
+     - 240.894 um
+     - 291.600 um
+   * - pair 2
+     - 291.600 um
+     - 343.440 um
+   * - pair 3
+     - 347.760 um
+     - 399.600 um
+
+The merge window's compare-and-select is where congestion is expected, so the
+cells whose names start with ``u_merge/`` are padded by one site on each side
+in placement. With cells of about five sites this lowers their local density
+from the placement target of 60% to about 43%. Only the merge registers keep
+that prefix in the flat netlist, so the padding covers registers and the
+gates that ABC names after them, not the whole unit.
 
 Pins
 ----

@@ -38,7 +38,7 @@ Data flow
    * - merge
      - 16-entry window of level-0 boxes; fold, evict, choose the level and the
        source region
-     - one box per 3 cycles
+     - one box per 5 cycles
    * - fetch
      - 4-entry crop queue, AXI4 reads of the source rows, realignment, buffer
        writes
@@ -114,8 +114,10 @@ entry ``E`` of the same camera::
 lowest index takes ``B``: its corners become the union's, and its camera,
 class, ID and opening cycle stay. A box that folds nowhere opens an entry at
 the lowest free index. If none is free, the oldest entry is evicted and ``B``
-takes its index. The compare, select and update take three cycles, so the next
-box always sees the updated window.
+takes its index. The compare, fold test, select and update take five cycles, and
+the window takes one box every five cycles, so the next box always sees the
+updated window without a bypass. The rate is far above what the crop rate
+needs, and a full window only stalls the projection for a few cycles.
 
 An entry is also evicted when the age limit in MERGE is not 0 and the entry
 has been open for at least limit x 1,024 cycles, and by the flush command,

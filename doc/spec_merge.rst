@@ -1,11 +1,11 @@
 Merge pipeline
 --------------
 
-The merge unit is built around a 16-entry window, a compare-select-update loop
-that takes one box every three cycles, an opening-order list, and a two-stage
+The merge unit is built around a 16-entry window, a compare-select-write loop
+that takes one box every five cycles, an opening-order list, and a two-stage
 pipeline that turns an evicted entry into a crop request. Every entry has its
 own compare, so the sixteen overlap tests of a box run in parallel and the
-select is one priority tree over their results.
+select is one priority tree over their registered results.
 
 Window entry
 ^^^^^^^^^^^^
@@ -46,47 +46,86 @@ idle, which requires an empty window.
 The threshold is kept in carry-save form, as two 24-bit rows ``ts`` and ``tc``
 and one bit ``low``, and equals ``ts + tc + low``. The rows are the bits above
 2^8 of the two rows that the product tree leaves, and ``low`` is the carry out
-of their low bytes. The union threshold must be in the entry two cycles after
-the fold, and a carry-propagate add after the two multiplier trees does not
-fit in those two cycles. The add is done instead in the fold test, where it
-costs one more 3:2 level per threshold.
+of their low bytes. A carry-propagate add after the product tree would add a
+fourth stage to the area unit, so the add is done instead in the fold test,
+where it costs one more 3:2 level per threshold.
 
-Compare, select and update
-^^^^^^^^^^^^^^^^^^^^^^^^^^
+The area unit that computes a threshold has three register stages:
 
-A box taken at edge ``t`` is held in the box register for the whole loop. The
-table counts the edges after ``t``.
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Registered
+   * - scaled
+     - Spans of the box, ``F x (span + 1)`` reduced from 9 rows to two
+     - ``F x width`` as two 20-bit rows, height span
+   * - partial
+     - The 26 rows of ``F x width x height``, reduced in two halves of 13
+       rows each
+     - Four 32-bit rows
+   * - final
+     - Four rows reduced to two, and the carry out of their low bytes
+     - In the box threshold or in the folded entry
+
+Compare, select and write
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A box is taken into the input register at edge ``t``. The table counts the
+edges after ``t``.
 
 .. list-table::
    :header-rows: 1
 
    * - Cycle
+     - Step
      - Work
      - Loaded at the end of the cycle
    * - t + 1
-     - In every entry: the overlap edges ``max(x0)``, ``min(x1)``, ``max(y0)``,
-       ``min(y1)``, the spans ``sw = min(x1) - max(x0)`` and
-       ``sh = min(y1) - max(y0)``, and whether the entry is a candidate
-       (valid, same camera, neither span negative). For the box: the spans,
-       and ``F x (span + 1)`` reduced by a 3:2 tree to two rows.
-     - Spans (12 bits each), the candidate flag and the four corner
-       comparisons that the union reuses. ``F x width`` as two 20-bit rows
-       and the height span of the box.
+     - start
+     - Scaled stage of the box threshold.
+     - Four copies of the box, one for every four entries. ``F x width`` rows
+       and height span of the box.
    * - t + 2
-     - In every candidate entry: ``overlap - 1 = sw x sh + sw + sh``, reduced
-       by a 3:2 tree from 14 rows to two. For the box: ``F x width x height``
-       reduced from 26 rows to two, and the carry out of their low bytes.
-     - Overlap rows (24 bits each) and the box threshold.
+     - overlap
+     - In every entry: the overlap edges ``max(x0)``, ``min(x1)``,
+       ``max(y0)``, ``min(y1)``, the spans ``sw = min(x1) - max(x0)`` and
+       ``sh = min(y1) - max(y0)``, and whether the entry is a candidate
+       (valid, same camera, neither span negative). Partial stage of the box
+       threshold.
+     - Spans (12 bits each), the candidate flag and the four corner
+       comparisons that the union reuses. Four product rows of the box.
    * - t + 3
-     - In every entry: the fold test against both thresholds, masked with the
-       entry's current valid bit. Lowest folding index, else lowest free
-       index, else the oldest entry. Entry write.
-     - Corners of the folded entry, or every field of the opened entry.
+     - product
+     - In every candidate entry: ``overlap - 1 = sw x sh + sw + sh``, reduced
+       by a 3:2 tree from 14 rows to two. Final stage of the box threshold.
+     - Overlap rows (24 bits each). Four copies of the box threshold.
    * - t + 4
-     - Spans and ``F x width`` of the folded entry's new corners.
-     - ``F x width`` rows and height span of the union.
+     - fold
+     - In every entry: the fold test against both thresholds, masked with the
+       entry's valid bit.
+     - The 16 fold flags.
    * - t + 5
-     - Threshold of the union.
+     - select
+     - Fold flags masked with the current valid bits. Lowest folding index,
+       else lowest free index, else the oldest entry.
+     - Open and fold write enables (one-hot), the folded entry, the index of
+       the opened entry.
+   * - t + 6
+     - write
+     - Entry write. For a fold, the union corners of the folded entry are
+       taken from its compare and the scaled stage of the union threshold
+       starts.
+     - Corners of the folded entry, or every field of the opened entry.
+       ``F x width`` rows and height span of the union.
+   * - t + 7
+     -
+     - Partial stage of the union threshold.
+     - Four product rows of the union.
+   * - t + 8
+     -
+     - Final stage of the union threshold.
      - Threshold of the folded entry.
 
 The fold test for one threshold is ``s + c >= ts + tc + low``, where ``s`` and
@@ -96,17 +135,34 @@ levels and one carry chain decide it. No row of either tree carries out of its
 width, because every total fits (``overlap - 1 < 2^24`` and
 ``F x width x height < 2^32``).
 
-The next box can be taken at edge ``t + 3``. Its first cycle reads the corners
-written at that edge, and it reads the thresholds in its third cycle, at
-``t + 6``, after the union's threshold was written at ``t + 5``. No value is
-forwarded around the window.
+The next box can be taken at edge ``t + 5``. Its start step runs during the
+write step, its overlap step reads the corners written at ``t + 6``, and its
+fold step reads the thresholds at ``t + 10``, after the union's threshold was
+written at ``t + 8``. No value is forwarded around the window.
 
-The box stays in the loop at ``t + 3`` only when it folds nowhere, every entry
-is valid and the request pipeline has no free stage for the oldest entry. It
+The rate of one box every five cycles is set by the window. The corners are
+read in the overlap step and written at the end of the write step, and the
+product, fold and select steps lie between them as whole cycles. Each of
+these steps either collects results from the entries or drives them, never
+both, so that no path crosses the window twice in one cycle. The write
+enables come from registers, and every entry clock gate is enabled by such a
+register or by one gate after it. A rate of four would need the overlap
+product and the fold test in one cycle. At the SS corner the product step
+alone takes about 555 ps and the fold step about 505 ps after synthesis, so
+the two do not fit in one 943 ps cycle. The rate is well above what the crop rate needs, and a slower
+merge only stalls the projection.
+
+The box and its threshold are held in four copies, one for every four
+entries, so that every bit of them drives four compares. The start step
+exists for these copies and for the first stage of the box threshold, and it
+overlaps the write step of the previous box.
+
+The box stays in the select step only when it folds nowhere, every entry is
+valid and the request pipeline has no free stage for the oldest entry. It
 then completes at the first edge at which a stage is free, and no new box is
 taken before. ``in_ready`` is computed from registers alone, so it is low
-during that cycle whenever the window is full and the request pipeline is
-occupied, even when the box would have folded.
+during the select step whenever the window is full and the request pipeline
+is occupied, even when the box would have folded.
 
 ev_box is high in the cycle after the edge that writes a box into the window,
 and ev_fold in the same cycle when that write was a fold. A box dropped by a
@@ -124,16 +180,19 @@ A free-running 18-bit cycle counter gives the opening cycle ``N``. The entry
 stores ``N + limit x 1024`` as its deadline and sets its due flag in the cycle
 in which the counter equals the deadline. The flag stays set until the entry
 is evicted, so a long stall of the request pipeline cannot hide an expired
-entry. The largest limit, 255 x 1,024 cycles, is below the counter's range of
+entry. The head's flag is registered before the eviction decision, to keep
+the path from the entries back to their valid bits out of one cycle. This
+register lags a change of head by one cycle, so no age eviction is made in
+the cycle after the opening list moved. The largest limit, 255 x 1,024 cycles, is below the counter's range of
 262,144. Because every entry gets the same limit, deadlines fall in opening
 order and only the head's due flag is needed for the eviction decision. An
-entry that becomes due is evicted no earlier than ``limit x 1024 + 1`` cycles
-after it opened. It is evicted later when the request pipeline is full or when
-the loop is in its select cycle, because age evictions are not made in that
-cycle.
+entry that becomes due is evicted no earlier than ``limit x 1024 + 2`` cycles
+after it opened. It is evicted later when the request pipeline is full, in
+the cycle after the opening list moved, or when the loop is in its select or
+write step, because age evictions are not made in those steps.
 
 An age eviction made while a box is in the loop is seen by that box. Its fold
-flags are masked with the current valid bits in the select cycle, so it neither
+flags are masked with the current valid bits in the select step, so it neither
 folds into the evicted entry nor finds the window full.
 
 Flush
@@ -196,8 +255,9 @@ Clock gating
 
 Each entry has three gated clocks: the open fields, the corners (open or
 fold) and the threshold (open or the union write). The per-entry compare
-registers have one gate for the first cycle of the loop and one for the
-overlap rows, which opens only for candidate entries. The box register, the
-box threshold, the fold select, the opening list and each request stage have
-their own gate. The valid and due flags and the control state run on the free
-clock because they are reset.
+registers have one gate for the overlap step and one for the overlap rows,
+which opens only for candidate entries. The input register, the four box
+copies, the four box threshold copies, the fold flags, the select result, the
+opening list, both stages of each area unit and each request stage have their
+own gate. The valid and due flags, the write enables and the control state
+run on the free clock because they are reset.

@@ -100,7 +100,8 @@ Runs
      - The merge case. Two 34 x 120 boxes 12 rows apart whose 34 x 132 union
        needs level 1. A flush written 0 to 24 cycles after the second word of
        a folding pair, which must give either the union or both boxes, never
-       a box twice. Age eviction at a limit of 1,024 cycles.
+       a box twice. Age eviction at a limit of 1,024 cycles. Two full windows
+       at F = 91 (below), with FOLD_COUNT checked after each.
    * - ``reset_core``
      - R6, R7
      - core_rst_n alone, three times in a crop and with reads outstanding,
@@ -113,7 +114,9 @@ Runs
        A read and a write are issued in the first cfg_clk cycle after it.
        Crops already started must match the configuration from before the
        reset. Registers read their reset values, and the block works again
-       once configured.
+       once configured. Then every read-write register is written with ones,
+       CTRL last, and after a second cfg_rst_n each one must read its reset
+       value.
    * - ``reset_rdr``
      - R6, R7
      - rdr_rst_n alone three times while words are in the ingress FIFO, with a
@@ -141,7 +144,11 @@ Runs
      - Camera 2 is disabled while its crops are queued and the other cameras
        keep sending. Writes to it and to an enabled camera answer SLVERR and
        set IRQ_STATUS bit 3. Once it is idle it is rewritten with a new base
-       and stride, enabled again, and its crops use the new geometry.
+       and stride, enabled again, and its crops use the new geometry. Then
+       each camera alone sends one crop with ARREADY high 10% of the time.
+       Until the crop's first beat, STATUS must show that camera busy and no
+       other, and a write to the next camera, disabled and idle, must be
+       accepted.
    * - ``registers``
      - R5
      - Reset values, a read and a write of MERGE taken at one edge, byte
@@ -155,6 +162,74 @@ act inside the block. It therefore checks that the bit stays set whenever the
 clear was taken at least 10 cycles before the last beat, that it is clear
 whenever the clear came at least 10 cycles after it, and that the outcome
 changes only once in between.
+
+Full merge windows
+------------------
+
+The window part of the ``merge`` run places boxes pixel by pixel with the
+bench camera and the class sizes below, written into CLASS_SIZE[4] to [7] in
+every run. Each detection gives
+the same box in all four cameras, so four detections fill the 16 entries and
+entry ``4k + c`` holds detection ``k`` of camera ``c``. The bench keeps its own
+window as the specification states it and expects every eviction and every
+entry left at the flush as a crop with the first ID and the union box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Q8.8 size (m)
+     - Box (pixels)
+   * - 2
+     - 1.0 x 1.0
+     - 34 x 32
+   * - 4
+     - 1.5 x 1.25
+     - 51 x 40
+   * - 5
+     - 2.5 x 1.25
+     - 85 x 40
+   * - 6
+     - 3.5 x 1.875
+     - 119 x 60
+   * - 7
+     - 1.0 x 0.90625
+     - 34 x 29
+
+Each window begins with a chain of three class-2 boxes, each overlapping the
+one before by 20 x 6 pixels below and to the right, and a 51 x 40 entry E that
+overlaps the last of them in the same way, so E occupies entries 12 to 15.
+These overlaps stay below the threshold and would fold if the overlap took
+the upper box's top row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Boxes after E
+     - Outcome
+   * - 1
+     - 85 x 40 over E's top right corner, overlap equal to E's threshold of
+       725
+     - opens an entry, evicting the oldest
+   * - 1
+     - 85 x 40 over E's bottom right corner, overlap 726
+     - folds, giving a 103 x 58 union U
+   * - 1
+     - 119 x 60 over U's bottom left corner, overlap 2,120, three below U's
+       threshold
+     - opens an entry, evicting the oldest
+   * - 1
+     - 119 x 60 over U's bottom right corner, overlap one above U's threshold
+     - folds into U
+   * - 2
+     - 34 x 29 over E's bottom left corner, overlap equal to its own
+       threshold of 350
+     - opens an entry, evicting the oldest
+
+F = 91 gives products with more than one partial product, which the reset
+value of 128 does not. The overlap shape is the widest that gives exactly the
+wanted area.
 
 Figures
 -------

@@ -20,6 +20,8 @@ module rcg_merge
 );
 
   localparam int ENTRIES = 16;
+  localparam int GROUPS = 4;
+  localparam int GROUP_SIZE = ENTRIES / GROUPS;
 
   function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] bits);
     for (int k = 0; k < ENTRIES; k++) begin
@@ -48,16 +50,11 @@ module rcg_merge
   logic [ENTRIES-1:0][COORD_W-1:0]       union_y0;
   logic [ENTRIES-1:0][COORD_W-1:0]       union_x1;
   logic [ENTRIES-1:0][COORD_W-1:0]       union_y1;
-  logic [ENTRIES-1:0]                    open;
-  logic [ENTRIES-1:0]                    fold_write;
   logic [ENTRIES-1:0]                    evict;
   logic [ENTRIES-1:0]                    threshold_write;
   logic [23:0]                           union_sum;
   logic [23:0]                           union_carry;
   logic                                  union_low;
-  logic [23:0]                           next_sum;
-  logic [23:0]                           next_carry;
-  logic                                  next_low;
   logic [17:0]                           now;
   logic [17:0]                           deadline;
   logic                                  age_on;
@@ -73,80 +70,137 @@ module rcg_merge
   assign head_onehot = ENTRIES'(1) << head;
   assign full = &valid;
 
-  // loop steps: overlap, product, select
+  // loop steps: start, overlap, product, fold, select, write
+  logic  step_start;
   logic  step_overlap;
   logic  step_product;
+  logic  step_fold;
   logic  step_select;
+  logic  step_write;
+  logic  loop_held;
   logic  loop_busy;
   logic  accept;
   logic  flushing;
   logic  slot_free;
   logic  select_done;
-  logic  box_clk;
-  box_t  box_q;
+  logic  in_clk;
+  box_t  box_in;
 
-  assign loop_busy = step_overlap | step_product | step_select;
-  assign in_ready = ~purge & ~flushing & ~step_overlap & ~step_product & (~step_select | ~full | slot_free);
+  assign loop_held = step_overlap | step_product | step_fold | step_select | step_write;
+  assign loop_busy = step_start | loop_held;
+  assign in_ready = ~purge & ~flushing & ~step_start & ~step_overlap & ~step_product & ~step_fold & (~step_select | ~full | slot_free);
   assign accept = in_valid & in_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n || purge) begin
+      step_start <= 1'b0;
       step_overlap <= 1'b0;
       step_product <= 1'b0;
+      step_fold <= 1'b0;
       step_select <= 1'b0;
+      step_write <= 1'b0;
     end else begin
-      step_overlap <= accept;
+      step_start <= accept;
+      step_overlap <= step_start;
       step_product <= step_overlap;
-      step_select <= step_product | (step_select & ~select_done);
+      step_fold <= step_product;
+      step_select <= step_fold | (step_select & ~select_done);
+      step_write <= select_done;
     end
   end
 
-  rcg_clock_gate u_box_gate (
+  rcg_clock_gate u_in_gate (
     .clk       (clk),
     .enable    (accept),
     .test_mode (test_mode),
-    .gclk      (box_clk)
+    .gclk      (in_clk)
   );
 
-  always_ff @(posedge box_clk) begin
-    box_q <= in_box;
+  always_ff @(posedge in_clk) begin
+    box_in <= in_box;
   end
 
   // area threshold of the new box
-  logic        box_threshold_clk;
   logic [23:0] box_area_sum;
   logic [23:0] box_area_carry;
   logic        box_area_low;
-  logic [23:0] box_sum;
-  logic [23:0] box_carry;
-  logic        box_low;
 
   rcg_merge_area u_box_area (
     .clk             (clk),
     .test_mode       (test_mode),
-    .load            (step_overlap),
+    .load_scaled     (step_start),
+    .load_partial    (step_overlap),
     .fraction        (core_cfg.fold_frac),
-    .x0              (box_q.x0),
-    .y0              (box_q.y0),
-    .x1              (box_q.x1),
-    .y1              (box_q.y1),
+    .x0              (box_in.x0),
+    .y0              (box_in.y0),
+    .x1              (box_in.x1),
+    .y1              (box_in.y1),
     .threshold_sum   (box_area_sum),
     .threshold_carry (box_area_carry),
     .threshold_low   (box_area_low)
   );
 
-  rcg_clock_gate u_box_threshold_gate (
-    .clk       (clk),
-    .enable    (step_product),
-    .test_mode (test_mode),
-    .gclk      (box_threshold_clk)
-  );
+  // one copy of the box and its threshold for every four entries, to keep the fanout low
+  logic                      union_write;
+  box_t [GROUPS-1:0]         box_q;
+  logic [GROUPS-1:0][23:0]   box_sum;
+  logic [GROUPS-1:0][23:0]   box_carry;
+  logic [GROUPS-1:0]         box_low;
+  logic [GROUPS-1:0][23:0]   next_sum;
+  logic [GROUPS-1:0][23:0]   next_carry;
+  logic [GROUPS-1:0]         next_low;
 
-  always_ff @(posedge box_threshold_clk) begin
-    box_sum <= box_area_sum;
-    box_carry <= box_area_carry;
-    box_low <= box_area_low;
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic        box_clk;
+    logic        box_threshold_clk;
+    box_t        copy_q;
+    logic [23:0] sum_q;
+    logic [23:0] carry_q;
+    logic        low_q;
+
+    rcg_clock_gate u_box_gate (
+      .clk       (clk),
+      .enable    (step_start),
+      .test_mode (test_mode),
+      .gclk      (box_clk)
+    );
+
+    always_ff @(posedge box_clk) begin
+      copy_q <= box_in;
+    end
+
+    rcg_clock_gate u_box_threshold_gate (
+      .clk       (clk),
+      .enable    (step_product),
+      .test_mode (test_mode),
+      .gclk      (box_threshold_clk)
+    );
+
+    always_ff @(posedge box_threshold_clk) begin
+      sum_q <= box_area_sum;
+      carry_q <= box_area_carry;
+      low_q <= box_area_low;
+    end
+
+    assign box_q[g] = copy_q;
+    assign box_sum[g] = sum_q;
+    assign box_carry[g] = carry_q;
+    assign box_low[g] = low_q;
+
+    // a union write never meets an open, because the next write step is five cycles after the fold
+    assign next_sum[g] = union_write ? union_sum : box_sum[g];
+    assign next_carry[g] = union_write ? union_carry : box_carry[g];
+    assign next_low[g] = union_write ? union_low : box_low[g];
   end
+
+  // select result, loaded at the end of the select step
+  logic               select_clk;
+  logic [ENTRIES-1:0] open_write;
+  logic [ENTRIES-1:0] fold_write;
+  logic [ENTRIES-1:0] fold_sel;
+  logic [3:0]         open_index;
+  logic               fold_any;
+  logic               replace_sel;
 
   // entries and their compares
   for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
@@ -155,10 +209,10 @@ module rcg_merge
       .test_mode       (test_mode),
       .load_overlap    (step_overlap),
       .load_product    (step_product),
-      .box             (box_q),
-      .box_sum         (box_sum),
-      .box_carry       (box_carry),
-      .box_low         (box_low),
+      .box             (box_q[k/GROUP_SIZE]),
+      .box_sum         (box_sum[k/GROUP_SIZE]),
+      .box_carry       (box_carry[k/GROUP_SIZE]),
+      .box_low         (box_low[k/GROUP_SIZE]),
       .entry_valid     (valid[k]),
       .entry           (entry[k]),
       .entry_sum       (threshold_sum[k]),
@@ -176,20 +230,20 @@ module rcg_merge
       .rst_n           (rst_n),
       .purge           (purge),
       .test_mode       (test_mode),
-      .open            (open[k]),
+      .open            (open_write[k]),
       .fold            (fold_write[k]),
-      .fold_match      (fold[k]),
+      .fold_match      (fold_sel[k]),
       .evict           (evict[k]),
       .threshold_write (threshold_write[k]),
-      .box             (box_q),
+      .box             (box_q[k/GROUP_SIZE]),
       .deadline        (deadline),
       .union_x0        (union_x0[k]),
       .union_y0        (union_y0[k]),
       .union_x1        (union_x1[k]),
       .union_y1        (union_y1[k]),
-      .next_sum        (next_sum),
-      .next_carry      (next_carry),
-      .next_low        (next_low),
+      .next_sum        (next_sum[k/GROUP_SIZE]),
+      .next_carry      (next_carry[k/GROUP_SIZE]),
+      .next_low        (next_low[k/GROUP_SIZE]),
       .age_on          (age_on),
       .now             (now),
       .valid           (valid[k]),
@@ -201,31 +255,87 @@ module rcg_merge
     );
   end
 
+  // fold flags
+  logic               fold_clk;
+  logic [ENTRIES-1:0] fold_q;
+
+  rcg_clock_gate u_fold_gate (
+    .clk       (clk),
+    .enable    (step_fold),
+    .test_mode (test_mode),
+    .gclk      (fold_clk)
+  );
+
+  always_ff @(posedge fold_clk) begin
+    fold_q <= fold;
+  end
+
   // select: lowest fold, else lowest free entry, else the oldest
+  logic [ENTRIES-1:0] fold_valid;
   logic [ENTRIES-1:0] fold_first;
   logic [ENTRIES-1:0] free_first;
+  logic [ENTRIES-1:0] open_next;
   logic               any_fold;
-  logic               replace;
-  logic               open_any;
-  logic [3:0]         open_index;
 
-  assign fold_first = lowest(fold);
+  assign fold_valid = fold_q & valid;
+  assign fold_first = lowest(fold_valid);
   assign free_first = lowest(~valid);
-  assign any_fold = |fold;
+  assign any_fold = |fold_valid;
   assign select_done = step_select & (any_fold | ~full | slot_free);
-  assign open_any = select_done & ~any_fold;
-  assign replace = open_any & full;
-  assign open = open_any ? (full ? head_onehot : free_first) : '0;
-  assign fold_write = step_select ? fold_first : '0;
-  assign open_index = full ? head : index_of(free_first);
+  assign open_next = any_fold ? '0 : (full ? head_onehot : free_first);
 
-  // age and flush evict the oldest entry while no select is pending
+  // write enables, high for the write step only
+  always_ff @(posedge clk) begin
+    if (!rst_n || purge) begin
+      open_write <= '0;
+      fold_write <= '0;
+    end else begin
+      open_write <= select_done ? open_next : '0;
+      fold_write <= select_done ? fold_first : '0;
+    end
+  end
+
+  // fold_sel is held until the union threshold is written
+  rcg_clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (select_done),
+    .test_mode (test_mode),
+    .gclk      (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    fold_sel <= fold_first;
+    open_index <= full ? head : index_of(free_first);
+    fold_any <= any_fold;
+    replace_sel <= ~any_fold & full;
+  end
+
+  logic open_any;
+  logic replace;
+
+  assign open_any = step_write & ~fold_any;
+  assign replace = step_write & replace_sel;
+
+  // age and flush evict the oldest entry outside the select and write steps
   logic pop;
   logic pop_any;
+  logic head_due;
+  logic order_moved;
 
-  assign pop = ~step_select & slot_free & (count != '0) & (due[head] | (flushing & ~loop_busy));
+  assign pop = ~step_select & ~step_write & slot_free & (count != '0) & ((head_due & ~order_moved) | (flushing & ~loop_busy));
   assign pop_any = pop | replace;
   assign evict = pop_any ? head_onehot : '0;
+
+  // head_due is one cycle late, so it is not used in the cycle after the list moved
+  always_ff @(posedge clk) begin
+    if (!rst_n || purge) begin
+      head_due <= 1'b0;
+      order_moved <= 1'b0;
+    end else begin
+      head_due <= |(due & head_onehot);
+      order_moved <= open_any | pop_any;
+    end
+  end
 
   // flush holds new boxes until the window is empty
   always_ff @(posedge clk) begin
@@ -280,35 +390,24 @@ module rcg_merge
     end
   end
 
-  // union area, written two cycles after the corners
-  logic                    union_load;
-  logic                    union_write;
-  logic                    fold_clk;
-  logic [ENTRIES-1:0]      fold_sel;
-  logic [COORD_W-1:0]      fold_x0;
-  logic [COORD_W-1:0]      fold_y0;
-  logic [COORD_W-1:0]      fold_x1;
-  logic [COORD_W-1:0]      fold_y1;
+  // union area, started from the compare's union corners in the write step
+  logic               union_load;
+  logic               union_partial;
+  logic [COORD_W-1:0] fold_x0;
+  logic [COORD_W-1:0] fold_y0;
+  logic [COORD_W-1:0] fold_x1;
+  logic [COORD_W-1:0] fold_y1;
+
+  assign union_load = step_write & fold_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n || purge) begin
-      union_load <= 1'b0;
+      union_partial <= 1'b0;
       union_write <= 1'b0;
     end else begin
-      union_load <= select_done & any_fold;
-      union_write <= union_load;
+      union_partial <= union_load;
+      union_write <= union_partial;
     end
-  end
-
-  rcg_clock_gate u_fold_gate (
-    .clk       (clk),
-    .enable    (select_done & any_fold),
-    .test_mode (test_mode),
-    .gclk      (fold_clk)
-  );
-
-  always_ff @(posedge fold_clk) begin
-    fold_sel <= fold_first;
   end
 
   always_comb begin
@@ -317,17 +416,18 @@ module rcg_merge
     fold_x1 = '0;
     fold_y1 = '0;
     for (int k = 0; k < ENTRIES; k++) begin
-      fold_x0 = fold_x0 | (entry[k].x0 & {COORD_W{fold_sel[k]}});
-      fold_y0 = fold_y0 | (entry[k].y0 & {COORD_W{fold_sel[k]}});
-      fold_x1 = fold_x1 | (entry[k].x1 & {COORD_W{fold_sel[k]}});
-      fold_y1 = fold_y1 | (entry[k].y1 & {COORD_W{fold_sel[k]}});
+      fold_x0 = fold_x0 | (union_x0[k] & {COORD_W{fold_sel[k]}});
+      fold_y0 = fold_y0 | (union_y0[k] & {COORD_W{fold_sel[k]}});
+      fold_x1 = fold_x1 | (union_x1[k] & {COORD_W{fold_sel[k]}});
+      fold_y1 = fold_y1 | (union_y1[k] & {COORD_W{fold_sel[k]}});
     end
   end
 
   rcg_merge_area u_union_area (
     .clk             (clk),
     .test_mode       (test_mode),
-    .load            (union_load),
+    .load_scaled     (union_load),
+    .load_partial    (union_partial),
     .fraction        (core_cfg.fold_frac),
     .x0              (fold_x0),
     .y0              (fold_y0),
@@ -338,11 +438,7 @@ module rcg_merge
     .threshold_low   (union_low)
   );
 
-  // a union write never meets an open, which comes at least three cycles after the fold
   assign threshold_write = union_write ? fold_sel : '0;
-  assign next_sum = union_write ? union_sum : box_sum;
-  assign next_carry = union_write ? union_carry : box_carry;
-  assign next_low = union_write ? union_low : box_low;
 
   // level and source region of the evicted entry
   logic [CAMERAS-1:0] request_busy;
@@ -368,15 +464,15 @@ module rcg_merge
       ev_box <= 1'b0;
       ev_fold <= 1'b0;
     end else begin
-      ev_box <= select_done;
-      ev_fold <= select_done & any_fold;
+      ev_box <= step_write;
+      ev_fold <= union_load;
     end
   end
 
   // cameras with an entry or a box in flight
   always_comb begin
     for (int c = 0; c < CAMERAS; c++) begin
-      busy[c] = (loop_busy & (box_q.cam == c)) | request_busy[c];
+      busy[c] = (step_start & (box_in.cam == c)) | (loop_held & (box_q[0].cam == c)) | request_busy[c];
       for (int k = 0; k < ENTRIES; k++) begin
         busy[c] = busy[c] | (valid[k] & (entry[k].cam == c));
       end

@@ -3,7 +3,8 @@ module rcg_merge_area
 (
   input  logic               clk,
   input  logic               test_mode,
-  input  logic               load,
+  input  logic               load_scaled,
+  input  logic               load_partial,
   input  logic [7:0]         fraction,
   input  logic [COORD_W-1:0] x0,
   input  logic [COORD_W-1:0] y0,
@@ -51,7 +52,7 @@ module rcg_merge_area
 
   rcg_clock_gate u_gate (
     .clk       (clk),
-    .enable    (load),
+    .enable    (load_scaled),
     .test_mode (test_mode),
     .gclk      (scaled_clk)
   );
@@ -64,8 +65,6 @@ module rcg_merge_area
 
   // F x width x height = (sum + carry) x span + sum + carry
   logic [2*COORD_W+1:0][PRODUCT_W-1:0] product_rows;
-  logic [PRODUCT_W-1:0]                product_sum;
-  logic [PRODUCT_W-1:0]                product_carry;
 
   for (genvar j = 0; j < COORD_W; j++) begin : g_product
     assign product_rows[2*j] = (PRODUCT_W'(scaled_sum_q) << j) & {PRODUCT_W{span_y_q[j]}};
@@ -75,11 +74,55 @@ module rcg_merge_area
   assign product_rows[2*COORD_W] = PRODUCT_W'(scaled_sum_q);
   assign product_rows[2*COORD_W+1] = PRODUCT_W'(scaled_carry_q);
 
+  // the rows are reduced in two halves, so that the register holds four rows
+  logic [PRODUCT_W-1:0] low_sum;
+  logic [PRODUCT_W-1:0] low_carry;
+  logic [PRODUCT_W-1:0] high_sum;
+  logic [PRODUCT_W-1:0] high_carry;
+
   rcg_merge_tree #(
-    .ROWS  (2 * COORD_W + 2),
+    .ROWS  (COORD_W + 1),
+    .WIDTH (PRODUCT_W)
+  ) u_low_tree (
+    .rows  (product_rows[COORD_W:0]),
+    .sum   (low_sum),
+    .carry (low_carry)
+  );
+
+  rcg_merge_tree #(
+    .ROWS  (COORD_W + 1),
+    .WIDTH (PRODUCT_W)
+  ) u_high_tree (
+    .rows  (product_rows[2*COORD_W+1:COORD_W+1]),
+    .sum   (high_sum),
+    .carry (high_carry)
+  );
+
+  logic                      partial_clk;
+  logic [3:0][PRODUCT_W-1:0] partial_q;
+
+  rcg_clock_gate u_partial_gate (
+    .clk       (clk),
+    .enable    (load_partial),
+    .test_mode (test_mode),
+    .gclk      (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    partial_q[0] <= low_sum;
+    partial_q[1] <= low_carry;
+    partial_q[2] <= high_sum;
+    partial_q[3] <= high_carry;
+  end
+
+  logic [PRODUCT_W-1:0] product_sum;
+  logic [PRODUCT_W-1:0] product_carry;
+
+  rcg_merge_tree #(
+    .ROWS  (4),
     .WIDTH (PRODUCT_W)
   ) u_product_tree (
-    .rows  (product_rows),
+    .rows  (partial_q),
     .sum   (product_sum),
     .carry (product_carry)
   );

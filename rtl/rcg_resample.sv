@@ -112,7 +112,7 @@ module rcg_resample
   logic               issue_buf;
   logic [6:0]         issue_row;
   logic [2:0]         issue_word;
-  logic [6:0]         issue_frac_y;
+  logic [7:0]         issue_weight_odd;
   logic signed [14:0] issue_column_position;
   logic [7:0]         issue_width;
   logic [6:0]         issue_width_limit;
@@ -139,11 +139,13 @@ module rcg_resample
     .gclk      (issue_clk)
   );
 
+  // The lanes blend the even row with the odd row, so the odd row weighs fy when
+  // the top row is even and 128 - fy when it is odd. No row swap is needed.
   always_ff @(posedge issue_clk) begin
     issue_buf <= walk_buf;
     issue_row <= row_whole;
     issue_word <= first_whole[6:4];
-    issue_frac_y <= row_fraction;
+    issue_weight_odd <= row_whole[0] ? 8'd128 - 8'(row_fraction) : 8'(row_fraction);
     issue_column_position <= walk_column_position;
     issue_width <= walk_width;
     issue_width_limit <= walk_width_limit;
@@ -206,16 +208,14 @@ module rcg_resample
   logic signed [14:0] early_column_position;
   logic [7:0]         early_width;
   logic [6:0]         early_width_limit;
-  logic               early_row_parity;
-  logic [6:0]         early_frac_y;
+  logic [7:0]         early_weight_odd;
   logic               early_half;
   logic               late_valid;
   logic               late_clk;
   logic signed [14:0] late_column_position;
   logic [7:0]         late_width;
   logic [6:0]         late_width_limit;
-  logic               late_row_parity;
-  logic [6:0]         late_frac_y;
+  logic [7:0]         late_weight_odd;
   logic               late_half;
 
   rcg_clock_gate u_early_gate (
@@ -229,8 +229,7 @@ module rcg_resample
     early_column_position <= issue_column_position;
     early_width <= issue_width;
     early_width_limit <= issue_width_limit;
-    early_row_parity <= issue_row[0];
-    early_frac_y <= issue_frac_y;
+    early_weight_odd <= issue_weight_odd;
     early_half <= issue_half;
   end
 
@@ -245,8 +244,7 @@ module rcg_resample
     late_column_position <= early_column_position;
     late_width <= early_width;
     late_width_limit <= early_width_limit;
-    late_row_parity <= early_row_parity;
-    late_frac_y <= early_frac_y;
+    late_weight_odd <= early_weight_odd;
     late_half <= early_half;
   end
 
@@ -258,8 +256,7 @@ module rcg_resample
   logic [4:0]            coord_shift;
   logic [LANES-1:0][3:0] coord_offset;
   logic [LANES-1:0][6:0] coord_frac_x;
-  logic                  coord_row_parity;
-  logic [6:0]            coord_frac_y;
+  logic [7:0]            coord_weight_odd;
   logic                  coord_half;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_position
@@ -288,40 +285,40 @@ module rcg_resample
       coord_offset[lane] <= 4'(lane_whole[lane] - lane_whole[0]);
       coord_frac_x[lane] <= lane_fraction[lane];
     end
-    coord_row_parity <= late_row_parity;
-    coord_frac_y <= late_frac_y;
+    coord_weight_odd <= late_weight_odd;
     coord_half <= late_half;
   end
 
   // Pixel x of a row lies in bank word parity x[4], byte x[3:0], so the two banks
   // of a row form one 32-byte ring indexed by x[4:0]. It is rotated by the first
   // lane's pixel, and each lane then picks within 2 x LANES bytes.
-  logic [255:0]                top_row;
-  logic [255:0]                bottom_row;
-  logic [511:0]                top_ring;
-  logic [511:0]                bottom_ring;
-  logic [511:0]                top_rotated;
-  logic [511:0]                bottom_rotated;
-  logic [WINDOW-1:0][7:0]      top_window;
-  logic [WINDOW-1:0][7:0]      bottom_window;
+  logic [WINDOW-1:0][7:0] even_window;
+  logic [WINDOW-1:0][7:0] odd_window;
 
-  assign top_row = coord_row_parity ? {rd_data[3], rd_data[2]} : {rd_data[1], rd_data[0]};
-  assign bottom_row = coord_row_parity ? {rd_data[1], rd_data[0]} : {rd_data[3], rd_data[2]};
-  assign top_ring = {top_row, top_row};
-  assign bottom_ring = {bottom_row, bottom_row};
-  assign top_rotated = top_ring >> {coord_shift, 3'd0};
-  assign bottom_rotated = bottom_ring >> {coord_shift, 3'd0};
-  assign top_window = top_rotated[8*WINDOW-1:0];
-  assign bottom_window = bottom_rotated[8*WINDOW-1:0];
+  rcg_resample_rotate #(
+    .WINDOW (WINDOW)
+  ) u_even_rotate (
+    .ring   ({rd_data[1], rd_data[0]}),
+    .shift  (coord_shift),
+    .window (even_window)
+  );
+
+  rcg_resample_rotate #(
+    .WINDOW (WINDOW)
+  ) u_odd_rotate (
+    .ring   ({rd_data[3], rd_data[2]}),
+    .shift  (coord_shift),
+    .window (odd_window)
+  );
 
   // lane pipeline
   logic             select_valid;
   logic             select_clk;
-  logic [6:0]       select_frac_y;
+  logic [7:0]       select_weight_odd;
   logic             select_half;
   logic             blend_valid;
   logic             blend_clk;
-  logic [6:0]       blend_frac_y;
+  logic [7:0]       blend_weight_odd;
   logic             blend_half;
   logic             pixel_valid;
   logic             pixel_clk;
@@ -350,12 +347,12 @@ module rcg_resample
   );
 
   always_ff @(posedge select_clk) begin
-    select_frac_y <= coord_frac_y;
+    select_weight_odd <= coord_weight_odd;
     select_half <= coord_half;
   end
 
   always_ff @(posedge blend_clk) begin
-    blend_frac_y <= select_frac_y;
+    blend_weight_odd <= select_weight_odd;
     blend_half <= select_half;
   end
 
@@ -370,11 +367,11 @@ module rcg_resample
       .select_clk    (select_clk),
       .blend_clk     (blend_clk),
       .pixel_clk     (pixel_clk),
-      .top_window    (top_window[2*lane+1:0]),
-      .bottom_window (bottom_window[2*lane+1:0]),
+      .even_window   (even_window[2*lane+1:0]),
+      .odd_window    (odd_window[2*lane+1:0]),
       .offset        (coord_offset[lane]),
       .frac_x        (coord_frac_x[lane]),
-      .frac_y        (blend_frac_y),
+      .weight_odd    (blend_weight_odd),
       .pixel         (pixels[lane])
     );
   end

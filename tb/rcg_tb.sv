@@ -272,8 +272,8 @@ module rcg_tb;
   endtask
 
   // bench stimulus: a pinhole camera whose depth row is z alone, so every box is exact
-  int class_width[16] = '{0, 256, 256, 1024, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
-  int class_height[16] = '{0, 960, 256, 1024, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+  int class_width[16] = '{0, 256, 256, 1024, 384, 640, 896, 256, 0, 0, 0, 0, 0, 0, 0, 0};
+  int class_height[16] = '{0, 960, 256, 1024, 320, 320, 480, 232, 0, 0, 0, 0, 0, 0, 0, 0};
 
   function automatic int stride_of(int cam, int level);
     return (ceil_shift(IMAGE_WIDTH, level) + 15) / 16 * 16 + 16 * (cam + 1);
@@ -305,14 +305,15 @@ module rcg_tb;
     end
   endtask
 
-  task automatic configure(logic [3:0] cameras, int age = 0, int lead = FETCH_LEAD);
+  task automatic configure(logic [3:0] cameras, int age = 0, int lead = FETCH_LEAD, int fraction = 128);
     reg_write(REG_CTRL, 32'h0);
     for (int cam = 0; cam < 4; cam++)
       if (cameras[cam])
         configure_camera(cam);
-    for (int k = 1; k < 4; k++)
-      reg_write(REG_CLASS + 12'(4 * k), 32'(class_width[k] | class_height[k] << 16));
-    reg_write(REG_MERGE, 32'(128 | age << 8));
+    for (int k = 1; k < 16; k++)
+      if (class_width[k] != 0)
+        reg_write(REG_CLASS + 12'(4 * k), 32'(class_width[k] | class_height[k] << 16));
+    reg_write(REG_MERGE, 32'(fraction | age << 8));
     reg_write(REG_FETCH, 32'(lead));
     reg_write(REG_IRQ_ENABLE, 32'hF);
     reg_write(REG_CTRL, 32'(cameras));
@@ -755,7 +756,33 @@ module rcg_tb;
     wait_pairs(pairs + 8);
     flush();
     wait_delivered();
+
+    // every stored bit set, then a cfg reset must bring back each reset value
+    quiesce();
+    for (int index = 0; index < 320; index++)
+      if (defined_register(index) && index != (REG_CTRL >> 2))
+        reg_write(12'(4 * index), 32'hFFFF_FFFF);
+    reg_write(REG_CTRL, 32'hF);
+    @(posedge cfg_clk);
+    pause_sub_cycle();
+    cfg_rst_n = 1'b0;
+    regs_reset(1'b0);
+    #(CFG_RESET_NS);
+    cfg_rst_n = 1'b1;
+    for (int index = 0; index < 320; index++)
+      if (defined_register(index))
+        reg_expect(12'(4 * index), reset_value(index), "a register written with ones before cfg_rst_n");
   endtask
+
+  // read-write registers that hold bits, by word index
+  function automatic bit defined_register(int index);
+    int offset;
+    if (index < 64)
+      return index == (REG_CTRL >> 2) || (index >= (REG_IRQ_ENABLE >> 2) && index <= (REG_FETCH >> 2)) ||
+             (index >= (REG_CLASS >> 2) && index < (REG_CLASS >> 2) + 16);
+    offset = 4 * (index % 64);
+    return offset < 'h40 || (offset < 'hA0 && (offset % 16) != 'hC);
+  endfunction
 
   // rdr_rst_n alone while words are in the FIFO
   task automatic run_reset_rdr();
@@ -1054,6 +1081,206 @@ module rcg_tb;
     end
   endtask
 
+  // merge window as the specification states it, for boxes that the bench places
+  typedef struct {
+    bit     valid;
+    int     cam;
+    int     id;
+    int     x0;
+    int     y0;
+    int     x1;
+    int     y1;
+    longint opened;
+  } window_entry_t;
+
+  window_entry_t window[16];
+  longint        window_opened;
+  int            window_folds;
+
+  function automatic longint box_area(int x0, int y0, int x1, int y1);
+    return longint'(x1 - x0 + 1) * longint'(y1 - y0 + 1);
+  endfunction
+
+  function automatic void window_evict(int index);
+    expect_crop(window[index].cam, window[index].id, window[index].x0, window[index].y0,
+                window[index].x1 - window[index].x0 + 1, window[index].y1 - window[index].y0 + 1);
+    window[index].valid = 1'b0;
+  endfunction
+
+  function automatic void window_box(int cam, int id, int x0, int y0, int x1, int y1, int fraction);
+    int target;
+    target = -1;
+    for (int k = 0; k < 16 && target < 0; k++) begin
+      longint ow;
+      longint oh;
+      longint smaller;
+      if (!window[k].valid || window[k].cam != cam)
+        continue;
+      ow = longint'((window[k].x1 < x1 ? window[k].x1 : x1) - (window[k].x0 > x0 ? window[k].x0 : x0) + 1);
+      oh = longint'((window[k].y1 < y1 ? window[k].y1 : y1) - (window[k].y0 > y0 ? window[k].y0 : y0) + 1);
+      smaller = box_area(window[k].x0, window[k].y0, window[k].x1, window[k].y1);
+      if (box_area(x0, y0, x1, y1) < smaller)
+        smaller = box_area(x0, y0, x1, y1);
+      if (ow > 0 && oh > 0 && 256 * ow * oh > longint'(fraction) * smaller)
+        target = k;
+    end
+    if (target >= 0) begin
+      window[target].x0 = window[target].x0 < x0 ? window[target].x0 : x0;
+      window[target].y0 = window[target].y0 < y0 ? window[target].y0 : y0;
+      window[target].x1 = window[target].x1 > x1 ? window[target].x1 : x1;
+      window[target].y1 = window[target].y1 > y1 ? window[target].y1 : y1;
+      window_folds++;
+      return;
+    end
+    for (int k = 0; k < 16 && target < 0; k++)
+      if (!window[k].valid)
+        target = k;
+    if (target < 0) begin
+      target = 0;
+      for (int k = 1; k < 16; k++)
+        if (window[k].opened < window[target].opened)
+          target = k;
+      window_evict(target);
+    end
+    window[target] = '{1'b1, cam, id, x0, y0, x1, y1, window_opened++};
+  endfunction
+
+  function automatic void window_flush();
+    forever begin
+      int oldest;
+      oldest = -1;
+      for (int k = 0; k < 16; k++)
+        if (window[k].valid && (oldest < 0 || window[k].opened < window[oldest].opened))
+          oldest = k;
+      if (oldest < 0)
+        break;
+      window_evict(oldest);
+    end
+  endfunction
+
+  // a detection whose box in every enabled camera has its top left corner at (x0, y0)
+  task automatic send_box(int x0, int y0, int cls, logic [3:0] cameras, int fraction, output int x1,
+                          output int y1);
+    int w;
+    int h;
+    int u;
+    int v;
+    int x;
+    int id;
+    w = class_width[cls] * FOCAL_X / (256 * 8);
+    h = class_height[cls] * FOCAL_Y / (256 * 8);
+    u = x0 + w / 2;
+    v = y0 + h / 2;
+    x1 = x0 + w - 1;
+    y1 = y0 + h - 1;
+
+    // u = 520 + 17 x / 64 with x in Q9.7, so aim a quarter pixel into the wanted column
+    x = int'($ceil(real'(256 * (u - CENTER_X) + 64) / 68.0));
+    id = next_id;
+    next_id = next_id % 4095 + 1;
+    u_det.words.push_back(det_word(x, 4 * v + 2, DEPTH, cls, id));
+    for (int cam = 0; cam < 4; cam++)
+      if (cameras[cam])
+        window_box(cam, id, x0, y0, x1, y1, fraction);
+  endtask
+
+  // an overlap of exactly area pixels, no wider than width and no taller than height
+  function automatic void overlap_shape(int area, int width, int height, output int ow, output int oh);
+    ow = 0;
+    oh = 0;
+    for (int k = width; k > 0; k--) begin
+      if (area % k == 0 && area / k <= height) begin
+        ow = k;
+        oh = area / k;
+        return;
+      end
+    end
+    fail($sformatf("no overlap of %0d pixels fits %0d x %0d", area, width, height));
+  endfunction
+
+  function automatic int threshold(int fraction, int x0, int y0, int x1, int y1);
+    return int'(longint'(fraction) * box_area(x0, y0, x1, y1) / 256);
+  endfunction
+
+  // sixteen entries of all four cameras, with fold tests exactly at a threshold and one above it
+  task automatic run_window();
+    int fraction;
+    int want [8];
+    fraction = 'h5B;
+    u_mem.latency = 20;
+    u_crop.score_expected = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      int x [6];
+      int y [6];
+      int x1;
+      int y1;
+      int ow;
+      int oh;
+      int boxes;
+      int limit;
+      int folds;
+      configure(4'hF, 0, FETCH_LEAD, fraction);
+      reg_write(REG_CMD, 32'h2);
+      window_folds = 0;
+
+      // a chain of three 34 x 32 boxes, each 20 x 6 pixels into the one before, then the 51 x 40 entry E
+      x[0] = 40;
+      y[0] = 40;
+      for (int k = 0; k < 4; k++) begin
+        send_box(x[k], y[k], k < 3 ? 2 : 4, 4'hF, fraction, x1, y1);
+        x[k + 1] = x1 - 19;
+        y[k + 1] = y1 - 5;
+      end
+      x[0] = x[3];
+      y[0] = y[3];
+      x[1] = x1;
+      y[1] = y1;
+      $display("round %0d: entry E at %0d,%0d to %0d,%0d, F = %0d", round, x[0], y[0], x[1], y[1], fraction);
+
+      if (round == 0) begin
+        int ux0;
+        int uy0;
+        int ux1;
+        int uy1;
+
+        // 85 x 40 boxes decide on E's threshold: at it over E's top right corner, one above over its bottom right
+        limit = threshold(fraction, x[0], y[0], x[1], y[1]);
+        overlap_shape(limit, 51, 40, ow, oh);
+        send_box(x[1] - ow + 1, y[0] + oh - 40, 5, 4'hF, fraction, x1, y1);
+        overlap_shape(limit + 1, 51, 40, ow, oh);
+        send_box(x[1] - ow + 1, y[1] - oh + 1, 5, 4'hF, fraction, x1, y1);
+        ux0 = x[0];
+        uy0 = y[0];
+        ux1 = x1;
+        uy1 = y1;
+
+        // 119 x 60 boxes against the union, below its threshold at its bottom left, above it at its bottom right
+        limit = threshold(fraction, ux0, uy0, ux1, uy1);
+        overlap_shape(limit - 3, ux1 - ux0 + 1, uy1 - uy0 + 1, ow, oh);
+        send_box(ux0 + ow - 119, uy1 - oh + 1, 6, 4'hF, fraction, x1, y1);
+        overlap_shape(limit + 1, ux1 - ux0 + 1, uy1 - uy0 + 1, ow, oh);
+        send_box(ux1 - ow + 1, uy1 - oh + 1, 6, 4'hF, fraction, x1, y1);
+      end else begin
+        // a 34 x 29 box decides on its own threshold, exactly at it, over E's bottom left corner
+        limit = threshold(fraction, 0, 0, 33, 28);
+        overlap_shape(limit, 34, 29, ow, oh);
+        send_box(x[0] + ow - 34, y[1] - oh + 1, 7, 4'hF, fraction, x1, y1);
+      end
+
+      read_counter(CNT_BOX, boxes);
+      wait_pairs(4 * (round == 0 ? 8 : 5));
+      flush();
+      window_flush();
+      wait_delivered();
+      wait_idle();
+      read_counter(CNT_FOLD, folds);
+      if (folds != window_folds)
+        fail($sformatf("FOLD_COUNT %0d in window round %0d, expected %0d", folds, round, window_folds));
+      $display("window round %0d: %0d folds", round, folds);
+      quiesce();
+    end
+  endtask
+
   // camera 2 reconfigured while cameras 0, 1 and 3 run
   task automatic run_reconfig();
     logic [31:0] status;
@@ -1113,6 +1340,35 @@ module rcg_tb;
     wait_pairs(16 + 6 + 8);
     flush();
     wait_delivered();
+    wait_idle();
+
+    // one camera at a time, with its crop held in fetch by a slow ARREADY
+    u_mem.arready_percent = 10;
+    for (int cam = 0; cam < 4; cam++) begin
+      int boxes;
+      int seen;
+      reg_write(REG_CTRL, 32'(1 << cam));
+      read_counter(CNT_BOX, boxes);
+      send(0, 200, 1, 4'(1 << cam));
+      wait_pairs(boxes + 1);
+      flush();
+      seen = 0;
+      while (!crop_tvalid) begin
+        reg_read(REG_STATUS, status);
+        if ((status[3:0] & ~(4'(1 << cam))) != 4'h0)
+          fail($sformatf("STATUS %h with only camera %0d holding work", status, cam));
+        seen += status[cam] ? 1 : 0;
+
+        // the next camera is disabled and idle, so it takes writes
+        if (seen == 2)
+          reg_write(cam_reg((cam + 1) % 4, CAM_NEAR), 32'd64);
+      end
+      if (seen < 2)
+        fail($sformatf("camera %0d read busy %0d times before its crop", cam, seen));
+      wait_delivered();
+      wait_idle();
+    end
+    u_mem.arready_percent = 100;
   endtask
 
   // register rules, and events and commands in both core phases of a cfg_clk cycle
@@ -1329,7 +1585,7 @@ module rcg_tb;
       "backpressure": run_backpressure();
       "axi_errors":  run_axi_errors();
       "boxes":       run_case_only("boxes");
-      "merge":       run_merge();
+      "merge":       begin run_merge(); quiesce(); run_window(); end
       "reconfig":    run_reconfig();
       "registers":   run_registers();
       default:       fail($sformatf("no run named %0s", name));
