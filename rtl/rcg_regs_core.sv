@@ -38,14 +38,29 @@ module rcg_regs_core
     end
   end
 
+  // Events arrive from every unit across the die, so they and the clear are
+  // registered here once before they reach the 256 counter bits.
+  events_t events_q;
+  logic    clear_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      events_q <= '0;
+      clear_q <= 1'b0;
+    end else begin
+      events_q <= events;
+      clear_q <= clear_pulse;
+    end
+  end
+
   // event counters, a clear wins over an increment
   for (genvar i = 0; i < 8; i++) begin : g_counter
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count[i] <= '0;
-      end else if (clear_pulse) begin
+      end else if (clear_q) begin
         count[i] <= '0;
-      end else if (events[i]) begin
+      end else if (events_q[i]) begin
         count[i] <= count[i] + 32'd1;
       end
     end

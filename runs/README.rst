@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is one run of the flow on the complete RTL, named by its date and a
+short label, with the commit it was built from. Timing is func mode at the SS
+corner with 5% OCV and the SDC's uncertainty, on estimated wire parasitics
+before the clock tree (ideal clocks). Area is standard-cell area without taps
+and fill. A record of each run that decided something is beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold
+     - GPL overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - 2026-12-22 first placement
+     - 089497b
+     - detailed placement
+     - -838.4
+     - -548.1
+     - not run
+     - 2.08 (55 tiles)
+     - not routed
+     - 132,275
+     - 17,209
