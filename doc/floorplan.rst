@@ -36,19 +36,19 @@ the tap spacing before the rows exist, which overstates it.
      - Value
      - Source
    * - Standard cells
-     - 15,831.0 um2
-     - 129,833 cells, LEF footprints
+     - 15,972.7 um2
+     - 129,758 cells, LEF footprints
    * - SRAMs
      - 11,235.8 um2
      - 8 x 16.72 x 84 um
    * - Taps and end caps
-     - 131 um2
-     - estimated 9,015 cells of 0.0146 um2 (6,658 were inserted)
+     - 132 um2
+     - estimated 9,059 cells of 0.0146 um2 (6,658 were inserted)
    * - Core
-     - 399.600 x 136.080 um
-     - 54,378 um2 at 50%
+     - 401.760 x 136.080 um
+     - 54,672 um2 at 50%
    * - Die
-     - 403.920 x 140.400 um
+     - 406.080 x 140.400 um
      -
 
 The script recomputes these figures from the synthesized netlist on every
@@ -72,32 +72,32 @@ so the gates in front of them count as top level.
      - Cells
      - Area (um2)
    * - merge
-     - 44,610
-     - 5,333.9
+     - 45,582
+     - 5,558.3
    * - resample
-     - 35,462
-     - 3,796.3
+     - 34,373
+     - 3,708.4
    * - project
-     - 15,877
-     - 1,850.7
+     - 15,984
+     - 1,857.9
    * - regs
-     - 6,677
-     - 1,483.1
+     - 6,692
+     - 1,483.7
    * - fetch
-     - 11,908
-     - 1,358.6
+     - 11,881
+     - 1,358.1
    * - top level
-     - 12,114
-     - 1,390.2
+     - 12,058
+     - 1,388.1
    * - ingress
-     - 1,414
-     - 356.7
+     - 1,415
+     - 356.6
    * - tile buffer (registers)
      - 1,530
      - 224.8
    * - pair, reset synchronizers
-     - 241
-     - 36.7
+     - 243
+     - 36.8
 
 Macro placement
 ---------------
@@ -131,17 +131,17 @@ read data registers and the select between the two buffers.
      - 4.32 um
      - two halos, covered by a hard placement blockage
    * - Lane column
-     - 50.706 um
-     - resampler area over the core height at 55% (3,796.3 um2 / 136.08 um
+     - 49.572 um
+     - resampler area over the core height at 55% (3,708.4 um2 / 136.08 um
        / 0.55), rounded to whole sites
 
 The pairs are placed from the east edge of the core westwards: pair 3 is flush
 with the east edge, pair 2 backs onto it across a gap, the lane column follows,
 then pair 1, a gap and pair 0. Every SRAM is flush with the core's south edge
 and on the site grid. The front end takes the rest of the core west of pair 0,
-which is 132.894 um. The band of 49.9 um north of the SRAMs carries the write
+which is 136.188 um. The band of 49.9 um north of the SRAMs carries the write
 bus eastwards and the read data to the lanes, and takes front end logic too,
-since the front end holds 11,810 um2 of cells against 18,084 um2 of core west
+since the front end holds 12,040 um2 of cells against 18,533 um2 of core west
 of pair 0.
 
 .. list-table:: Column positions from the west edge of the core
@@ -152,29 +152,28 @@ of pair 0.
      - To
    * - front end
      - 0
-     - 132.894 um
+     - 136.188 um
    * - pair 0
-     - 132.894 um
-     - 184.734 um
+     - 136.188 um
+     - 188.028 um
    * - pair 1
-     - 189.054 um
-     - 240.894 um
+     - 192.348 um
+     - 244.188 um
    * - lane column
-     - 240.894 um
-     - 291.600 um
+     - 244.188 um
+     - 293.760 um
    * - pair 2
-     - 291.600 um
-     - 343.440 um
+     - 293.760 um
+     - 345.600 um
    * - pair 3
-     - 347.760 um
-     - 399.600 um
+     - 349.920 um
+     - 401.760 um
 
-The merge window's compare-and-select is where congestion is expected, so the
-cells whose names start with ``u_merge/`` are padded by one site on each side
-in placement. With cells of about five sites this lowers their local density
-from the placement target of 60% to about 43%. Only the merge registers keep
-that prefix in the flat netlist, so the padding covers registers and the
-gates that ABC names after them, not the whole unit.
+The merge window's compare-and-select is where congestion is expected, so
+every cell of the merge unit, found by the register cones described under
+unit areas, is padded by one site on each side in placement. With cells of
+about five sites this lowers their local density from the placement target of
+60% to about 43%.
 
 Pins
 ----
@@ -310,3 +309,65 @@ Routing layers
 
 Signals route on M2 to M7 and clocks on M4 to M7. M1 carries only cell pins
 and rails.
+
+Placement
+---------
+
+Global placement is routability driven at a target density of 60%, with the
+merge padding above. It is not timing driven, because at about 130,000 cells
+the timing-driven passes would take most of the time that CI allows, and the
+failing paths are logic depth that placement cannot remove. The scan stitch
+follows global placement. The detailed placement stage repairs slew,
+capacitance and long wires (``repair_design``), legalizes and mirrors. It
+does no timing repair yet, so no cell is SLVT.
+
+The figures below come from ``make place`` at LANES = 8 with 8 threads, from
+synthesis to the placement reports. Timing is in the func mode at the SS
+corner, with wire parasitics estimated from placement and ideal clocks.
+
+.. list-table:: Placement results at LANES = 8
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cells after synthesis
+     - 129,758 and 8 SRAMs
+   * - Cells after placement
+     - 130,620, without 6,658 taps and end caps (17,269.6 um2)
+   * - Buffers from ``repair_design``
+     - 870, and 157 cells resized
+   * - Utilization after placement
+     - 52%
+   * - Setup WNS and TNS, core_clk
+     - -640.8 ps and -209.9 ns, 874 failing endpoints
+   * - Worst setup slack, cfg_clk and rdr_clk
+     - +243.0 ps and +1,172.1 ps
+   * - SLVT cells
+     - none
+
+The failing endpoints lie in fetch (298), resample (265), merge (132), the
+top level (112), project (34) and regs (33). The worst paths run from the
+realigner's beat valid register (``u_fetch/u_realign/beat_valid_q``) to the
+realigner's crop registers, 1,524 ps against 883 ps required.
+
+.. list-table:: Stage run times
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - synthesis
+     - 4 min 19 s
+   * - floorplan, SRAMs, pins and taps
+     - 26 s
+   * - power grid
+     - 2 min 36 s
+   * - global placement and scan stitch
+     - 2 min 48 s
+   * - ``repair_design`` and detailed placement
+     - 2 min 45 s
+   * - reports and picture
+     - 1 min 16 s
+
+The same RTL synthesizes to 112,837 cells and 8 SRAMs at LANES = 4, which is
+nearer the 50,000 cells of the plan than LANES = 8. Routing, the clock tree,
+timing repair and hold were not run on this placement.

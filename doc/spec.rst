@@ -206,3 +206,93 @@ The resampler walks the output in raster order, LANES pixels a cycle. LANES is
 beat, so a cycle never spans two output rows. At LANES = 8 a crop is 512
 beats in 512 cycles, and the next crop's reads start in the cycle after the
 last read of the current one.
+
+Resets
+------
+
+Each reset is asserted asynchronously into a synchronizer of its own domain and
+released on the second edge of that domain's clock after the port releases.
+Logic behind the synchronizer uses a synchronous reset, because the kit's scan
+flip-flop has no asynchronous one. The synchronizer's output also forces the
+domain's ready and valid outputs low after their port registers, so no port
+completes a handshake while its logic is in reset. ``test_mode`` bypasses the
+synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``core_rst_n``
+     - Clears the datapath, fetch, tile buffers, resampler, counters and sticky
+       status bits. Outstanding AXI4 reads are forgotten (the interconnect port
+       shares the reset) and a crop in progress is cut; the next crop starts
+       with the start bit. The ingress FIFO stops both sides and clears both
+       pointers (see Ingress). The register file keeps its contents.
+   * - ``cfg_rst_n``
+     - Clears the register file and ``irq``. The register file enters reset two
+       cfg_clk edges after the synchronizer asserts, by which time the core has
+       seen the reset through its own two-stage synchronizer and drops queued
+       pairs, boxes and crop requests. The crop that fetch has started
+       finishes with the base and stride it copied. The enable bits return to
+       0, so the core stays idle until it is configured again.
+   * - ``rdr_rst_n``
+     - Stops the write side of the ingress FIFO; both pointers are cleared once
+       both sides have stopped, and ``det_ready`` returns after the cleared
+       pointers have crossed.
+   * - all together
+     - Every domain starts from its reset state. ``det_ready`` rises once both
+       FIFO sides are out of reset and the pointers have crossed.
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+
+   * - Reset
+     - Minimum
+     - Set by
+   * - ``core_rst_n``
+     - 8 core_clk cycles (7.54 ns)
+     - three rdr_clk periods for the FIFO's stop handshake
+   * - ``cfg_rst_n``
+     - 2 cfg_clk cycles (3.77 ns)
+     - the register file's delayed reset and the core's purge synchronizer,
+       both of which must sample the asserted synchronizer output
+   * - ``rdr_rst_n``
+     - 2 rdr_clk cycles (5.0 ns)
+     - three core_clk periods for the FIFO's stop handshake
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - core_clk 943 ps, cfg_clk 1,886 ps, rdr_clk 2,500 ps
+   * - shift
+     - 1
+     - 1
+     - all three at 10 ns from the tester
+
+Every flip-flop but the reset synchronizers' is a scan flip-flop. Eight chains
+are stitched after placement, none crossing a clock domain and none ending on
+a synchronizer's first stage. In both scan modes ``test_mode`` holds every clock
+gate open.
+
+.. include:: spec_ingress.rst
+
+.. include:: spec_projection.rst
+
+.. include:: spec_merge.rst
+
+.. include:: spec_fetch.rst
+
+.. include:: spec_regs.rst
+
+.. include:: spec_model.rst

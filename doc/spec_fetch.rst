@@ -68,9 +68,14 @@ and two bursts otherwise.
 
 Every burst therefore has 1 to 9 beats and never crosses 4 KB. One burst
 leaves the generator per cycle, so a crop's requests take at most 256 cycles
-after its start. At most 32 bursts are outstanding, counted from the cycle a
-burst enters the AR port register or its skid entry to the cycle its RLAST beat
-is taken. ``m_axi_arready`` only selects what the AR port register loads next.
+after its start. The burst lengths and the split of a row are registered when
+the row's address is formed, and the next 4 KB page a cycle later, so a burst
+is formed from registers only.
+
+At most 32 bursts are outstanding, counted from the cycle a burst enters the AR
+port register or its skid entry to the cycle its RLAST beat is taken. The count
+is kept as 32 credits with a registered flag that is set while a credit is
+left. ``m_axi_arready`` only selects what the AR port register loads next.
 
 A crop's reads may start when its buffer is owned by fetch, or when the
 resampler is reading that buffer (``rs_busy`` with ``rs_buf`` equal to it) and
@@ -96,6 +101,11 @@ from the held beat in the following cycle. Words are written one per cycle,
 oldest first, through one word of skid. Bytes past ``src_w`` in a row's last
 word are undefined.
 
+The offset, last beat and tail flag of a crop's first row are formed when the
+crop is queued, and those of the following row from the current row's
+registers, so the end of a row only selects which set is loaded. The byte
+rotate takes its amount from a register of its own.
+
 Any beat of a crop with RRESP other than OKAY sets the crop's error flag, which
 goes to the resampler as TUSER bit 1. The crop is still written and handed over.
 
@@ -107,7 +117,9 @@ edge that takes the crop's last beat into the realigner, and gets it back with
 ``rel_valid`` and ``rel_buf`` from the resampler. The crop's last word is on
 the write port at most two edges after the edge that took its last beat, and
 ``tile_valid`` rises at the third edge, with ``tile_buf`` and the region. It
-stays high until ``tile_ready``.
+stays high until ``tile_ready``. ``tile_buf`` and ``tile`` follow the crop
+being written while no tile is pending, so they are valid only while
+``tile_valid`` is high.
 
 .. list-table:: Hand-over timing, resampler idle
    :header-rows: 1

@@ -46,18 +46,30 @@ module rcg_fetch_ar
   logic [6:0]        row;
   logic              second;
   logic [10:0]       total;
-  logic [5:0]        outstanding;
+  logic [5:0]        credits;
+  logic              credit_left;
 
   logic              take;
-  logic [8:0]        row_end_byte;
+  logic              load_row;
+  logic [7:0]        width;
+  logic [11:0]       next_start;
+  logic [8:0]        next_end;
+  logic [3:0]        next_final;
+  logic [8:0]        next_page_end;
+  logic [7:0]        next_last;
+  logic [27:0]       page_next;
   logic [4:0]        beats;
-  logic [8:0]        room;
   logic              split;
-  logic              row_done;
   logic              last_row;
+  logic [7:0]        first_len;
+  logic [7:0]        second_len;
+  logic              row_done;
   logic              push;
+  logic              advance;
   logic [ADDR_W-1:0] burst_addr;
   logic [7:0]        burst_len;
+  logic [5:0]        credits_kept;
+  logic [5:0]        credits_used;
 
   logic              out_valid;
   logic [ADDR_W-1:0] out_addr;
@@ -84,6 +96,7 @@ module rcg_fetch_ar
   always_ff @(posedge clk) begin
     if (take) begin
       region.src_w <= head.src_w;
+      width <= head.src_w - 8'd1;
       region.src_h <= head.src_h;
       region.user <= head.user;
       base <= head_bases[head_level];
@@ -156,28 +169,39 @@ module rcg_fetch_ar
   assign crop_stride = stride[3:0];
   assign crop_tile = region;
 
-  // row bursts, split where a row crosses 4 KB
-  assign row_end_byte = {5'd0, addr[3:0]} + {1'b0, region.src_w} + 9'd15;
-  assign beats = row_end_byte[8:4];
-  assign room = 9'd256 - {1'b0, addr[11:4]};
-  assign split = {4'd0, beats} > room;
-  assign row_done = ~split | second;
-  assign last_row = row == 7'(region.src_h - 8'd1);
+  // row figures, registered one row ahead so push sees only flops
+  // next_final is the row's last beat and next_page_end the position of that
+  // beat in the page, which carries into bit 8 when the row crosses 4 KB
+  assign load_row = (state == ADD) | advance;
+  assign next_start = (state == ADD) ? start_sum[11:0] : addr[11:0] + stride[11:0];
+  assign next_end = {5'd0, next_start[3:0]} + {1'b0, width};
+  assign next_final = next_end[7:4];
+  assign next_page_end = {1'b0, next_start[11:4]} + {5'd0, next_final};
+  assign next_last = (state == ADD) ? 8'd1 : 8'(row) + 8'd2;
 
-  always_comb begin
-    if (second) begin
-      burst_addr = {addr[ADDR_W-1:12] + 28'd1, 12'd0};
-      burst_len = 8'({4'd0, beats} - room - 9'd1);
-    end else if (split) begin
-      burst_addr = {addr[ADDR_W-1:4], 4'd0};
-      burst_len = 8'(room - 9'd1);
-    end else begin
-      burst_addr = {addr[ADDR_W-1:4], 4'd0};
-      burst_len = {3'd0, beats - 5'd1};
+  always_ff @(posedge clk) begin
+    if (load_row) begin
+      beats <= {1'b0, next_final} + 5'd1;
+      split <= next_page_end[8];
+      last_row <= next_last == region.src_h;
+      first_len <= next_page_end[8] ? ~next_start[11:4] : {4'd0, next_final};
+      second_len <= next_page_end[7:0];
     end
   end
 
-  assign push = (state == ROWS) & ~skid_valid & ~outstanding[5] & buf_ready[buf_q];
+  // the next page is formed a cycle ahead, because a row's second burst never
+  // leaves in the cycle after its address is loaded
+  always_ff @(posedge clk) begin
+    page_next <= addr[ADDR_W-1:12] + 28'd1;
+  end
+
+  // bursts of the current row
+  assign row_done = ~split | second;
+  assign advance = push & row_done;
+  assign burst_addr = second ? {page_next, 12'd0} : {addr[ADDR_W-1:4], 4'd0};
+  assign burst_len = second ? second_len : first_len;
+
+  assign push = (state == ROWS) & ~skid_valid & credit_left & buf_ready[buf_q];
 
   always_ff @(posedge clk) begin
     if (state == ADD) begin
@@ -187,25 +211,32 @@ module rcg_fetch_ar
       total <= 11'd0;
     end else if (push) begin
       second <= ~row_done;
-      if (!second) begin
-        total <= total + {6'd0, beats};
-      end
       if (row_done) begin
         addr <= addr + {24'd0, stride};
         row <= row + 7'd1;
+        total <= total + {6'd0, beats};
       end
     end
   end
 
   assign crop_done = push & row_done & last_row;
-  assign crop_beats = second ? total : total + {6'd0, beats};
+  assign crop_beats = total + {6'd0, beats};
 
-  // bursts in flight, counted from the skid input to RLAST
+  // burst credits, counted from the skid input to RLAST
+  // both outcomes of push are formed from flops, so push only selects one
+  assign credits_kept = credits + {5'd0, burst_done};
+  assign credits_used = credits_kept - 6'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      outstanding <= 6'd0;
+      credits <= 6'd32;
+      credit_left <= 1'b1;
+    end else if (push) begin
+      credits <= credits_used;
+      credit_left <= credits_used != 6'd0;
     end else begin
-      outstanding <= outstanding + {5'd0, push} - {5'd0, burst_done};
+      credits <= credits_kept;
+      credit_left <= credits_kept != 6'd0;
     end
   end
 

@@ -17,8 +17,11 @@ module rcg_fetch_queue
   localparam int DEPTH = 4;
 
   crop_req_t [DEPTH-1:0] entry;
-  logic [2:0]            count;
-  logic [2:0]            slot;
+  logic [DEPTH-1:0]      filled;
+  logic [DEPTH-1:0]      filled_below;
+  logic [DEPTH-1:0]      filled_above;
+  logic [DEPTH-1:0]      free_hold;
+  logic [DEPTH-1:0]      free_shift;
   logic                  accept;
   logic                  bad;
   logic                  push;
@@ -27,19 +30,26 @@ module rcg_fetch_queue
   // requests that would give an empty or oversize region are dropped
   assign bad = in_req.oversize | (in_req.src_w == 8'd0) | (in_req.src_w > 8'(SRC_MAX)) | (in_req.src_h == 8'd0) | (in_req.src_h > 8'(SRC_MAX)) | (in_req.level >= 3'(LEVELS));
 
-  assign in_ready = (count != 3'(DEPTH)) | purge;
+  assign in_ready = ~filled[DEPTH-1] | purge;
   assign accept = in_valid & in_ready;
   assign push = accept & ~bad & ~purge;
   assign pop = head_pop & head_valid;
-  assign slot = count - {2'd0, pop};
 
+  // occupancy as a thermometer, so the free slot is known before pop
   always_ff @(posedge clk) begin
     if (!rst_n || purge) begin
-      count <= 3'd0;
-    end else begin
-      count <= slot + {2'd0, push};
+      filled <= '0;
+    end else if (push && !pop) begin
+      filled <= {filled[DEPTH-2:0], 1'b1};
+    end else if (pop && !push) begin
+      filled <= {1'b0, filled[DEPTH-1:1]};
     end
   end
+
+  assign filled_below = {filled[DEPTH-2:0], 1'b1};
+  assign filled_above = {1'b0, filled[DEPTH-1:1]};
+  assign free_hold = filled_below & ~filled;
+  assign free_shift = filled & ~filled_above;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -52,7 +62,7 @@ module rcg_fetch_queue
   // entry 0 is the head
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (push && slot == 3'(i)) begin
+      if (push && (pop ? free_shift[i] : free_hold[i])) begin
         entry[i] <= in_req;
       end else if (pop && i < DEPTH - 1) begin
         entry[i] <= entry[(i + 1) % DEPTH];
@@ -60,13 +70,13 @@ module rcg_fetch_queue
     end
   end
 
-  assign head_valid = (count != 3'd0) & ~purge;
+  assign head_valid = filled[0] & ~purge;
   assign head = entry[0];
 
   always_comb begin
     busy = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (count > 3'(i)) begin
+      if (filled[i]) begin
         busy[entry[i].user.cam] = 1'b1;
       end
     end

@@ -36,6 +36,9 @@ module rcg_fetch_realign
     logic        buffer;
     logic [3:0]  offset;
     logic [3:0]  stride;
+    logic [3:0]  first_last;
+    logic        first_tail;
+    logic        single_row;
     logic        known;
     logic [10:0] beats;
     tile_t       tile;
@@ -67,26 +70,37 @@ module rcg_fetch_realign
   logic [127:0] held;
   logic [1:0]   own;
 
-  logic         step;
   logic [3:0]   offset;
-  logic [3:0]   next_offset;
-  logic [7:0]   next_width;
-  logic [7:0]   next_height;
-  logic [6:0]   next_row;
-  logic [8:0]   row_end_byte;
-  logic [3:0]   row_words;
   logic [3:0]   last_beat;
   logic         row_tail;
   logic         row_aligned;
   logic         row_last;
+  logic [3:0]   shift;
+
+  logic         step;
   logic         beat_last;
   logic         beat_error;
-  logic [3:0]   shift_offset;
+  logic         load_push;
+  logic         advance;
+  logic         extra_next;
+  logic [7:0]   push_width;
+  logic [4:0]   push_sum;
+  logic [3:0]   push_last;
+  logic         push_tail;
+  logic [3:0]   advance_offset;
+  logic [7:0]   advance_width;
+  logic [4:0]   advance_sum;
+  logic [3:0]   advance_last;
+  logic         advance_tail;
+  logic         advance_row_last;
+  logic [3:0]   next_offset;
+  logic [3:0]   next_last;
+  logic         next_tail;
+  logic         next_row_last;
   logic [255:0] pair;
   logic [127:0] pair_shifted;
   logic         primary_valid;
   logic         extra_valid;
-  logic [3:0]   extra_offset;
   logic         extra_buffer;
   logic [1:0]   extra_bank;
   logic [7:0]   extra_addr;
@@ -136,19 +150,23 @@ module rcg_fetch_realign
     end
   end
 
+  // first-row figures of a new crop
+  // last_beat is the row's beat count less one and a tail row ends in a word
+  // that lies wholly in its last beat
+  assign push_width = crop_tile.src_w - 8'd1;
+  assign push_sum = {1'b0, crop_offset} + {1'b0, push_width[3:0]};
+  assign push_last = {1'b0, push_width[6:4]} + {3'd0, push_sum[4]};
+  assign push_tail = (crop_offset != 4'd0) & ~push_sum[4];
+
   always_ff @(posedge clk) begin
     if (crop_push && slot == 2'd0) begin
       crop[0].buffer <= crop_buf;
-      crop[0].offset <= crop_offset;
       crop[0].stride <= crop_stride;
       crop[0].tile <= crop_tile;
     end else if (pop) begin
       crop[0].buffer <= crop[1].buffer;
-      crop[0].offset <= crop[1].offset;
       crop[0].stride <= crop[1].stride;
       crop[0].tile <= crop[1].tile;
-    end else if (step && beat_last) begin
-      crop[0].offset <= offset + crop[0].stride;
     end
   end
 
@@ -157,6 +175,9 @@ module rcg_fetch_realign
       crop[1].buffer <= crop_buf;
       crop[1].offset <= crop_offset;
       crop[1].stride <= crop_stride;
+      crop[1].first_last <= push_last;
+      crop[1].first_tail <= push_tail;
+      crop[1].single_row <= crop_tile.src_h == 8'd1;
       crop[1].tile <= crop_tile;
     end
   end
@@ -185,52 +206,66 @@ module rcg_fetch_realign
 
   // realigner
   assign step = beat_valid_q & head_valid;
-  assign offset = crop[0].offset;
   assign beat_last = beat == last_beat;
   assign beat_error = beat_resp_q != 2'b00;
   assign pop = step & beat_last & row_last;
+  assign advance = step & beat_last;
+  assign load_push = crop_push & (slot == 2'd0);
 
-  // row figures for the next row, registered so the write select stays short
+  // figures of the row after this one
+  assign advance_offset = offset + crop[0].stride;
+  assign advance_width = crop[0].tile.src_w - 8'd1;
+  assign advance_sum = {1'b0, advance_offset} + {1'b0, advance_width[3:0]};
+  assign advance_last = {1'b0, advance_width[6:4]} + {3'd0, advance_sum[4]};
+  assign advance_tail = (advance_offset != 4'd0) & ~advance_sum[4];
+  assign advance_row_last = 8'(row) + 8'd2 == crop[0].tile.src_h;
+
+  // every source is formed from flops, so the events only select one
   always_comb begin
-    if (crop_push && slot == 2'd0) begin
+    if (load_push) begin
       next_offset = crop_offset;
-      next_width = crop_tile.src_w;
-      next_height = crop_tile.src_h;
-      next_row = 7'd0;
+      next_last = push_last;
+      next_tail = push_tail;
+      next_row_last = crop_tile.src_h == 8'd1;
     end else if (pop) begin
       next_offset = crop[1].offset;
-      next_width = crop[1].tile.src_w;
-      next_height = crop[1].tile.src_h;
-      next_row = 7'd0;
-    end else if (step && beat_last) begin
-      next_offset = offset + crop[0].stride;
-      next_width = crop[0].tile.src_w;
-      next_height = crop[0].tile.src_h;
-      next_row = row + 7'd1;
+      next_last = crop[1].first_last;
+      next_tail = crop[1].first_tail;
+      next_row_last = crop[1].single_row;
+    end else if (advance) begin
+      next_offset = advance_offset;
+      next_last = advance_last;
+      next_tail = advance_tail;
+      next_row_last = advance_row_last;
     end else begin
       next_offset = offset;
-      next_width = crop[0].tile.src_w;
-      next_height = crop[0].tile.src_h;
-      next_row = row;
+      next_last = last_beat;
+      next_tail = row_tail;
+      next_row_last = row_last;
     end
   end
 
-  assign row_end_byte = {5'd0, next_offset} + {1'b0, next_width} + 9'd15;
-  assign row_words = 4'((9'(next_width) + 9'd15) >> 4);
+  always_ff @(posedge clk) begin
+    offset <= next_offset;
+    last_beat <= next_last;
+    row_tail <= next_tail;
+    row_aligned <= next_offset == 4'd0;
+    row_last <= next_row_last;
+  end
+
+  // the rotate amount has its own register to keep the select off the
+  // 128-bit byte mux
+  assign extra_next = step & row_tail & beat_last;
 
   always_ff @(posedge clk) begin
-    last_beat <= 4'(row_end_byte[8:4] - 5'd1);
-    row_tail <= (next_offset != 4'd0) & ({1'b0, row_words} == row_end_byte[8:4]);
-    row_aligned <= next_offset == 4'd0;
-    row_last <= next_row == 7'(next_height - 8'd1);
+    shift <= extra_next ? offset : next_offset;
   end
 
   // a row's last word that lies wholly in its last beat is formed a cycle
   // later from the held beat, so one shifter serves both words
   assign primary_valid = step & (row_aligned | (beat != 4'd0));
-  assign shift_offset = extra_valid ? extra_offset : offset;
   assign pair = {beat_data_q, held};
-  assign pair_shifted = pair[{1'b0, shift_offset, 3'd0} +: 128];
+  assign pair_shifted = pair[{1'b0, shift, 3'd0} +: 128];
 
   assign primary.buffer = crop[0].buffer;
   assign primary.bank = row_aligned ? {row[0], beat[0]} : {row[0], ~beat[0]};
@@ -246,14 +281,13 @@ module rcg_fetch_realign
     if (!rst_n) begin
       extra_valid <= 1'b0;
     end else begin
-      extra_valid <= step & row_tail & beat_last;
+      extra_valid <= extra_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (step) begin
       held <= beat_data_q;
-      extra_offset <= offset;
       extra_buffer <= crop[0].buffer;
       extra_bank <= {row[0], beat[0]};
       extra_addr <= {row[6:1], beat[2:1]};
@@ -355,8 +389,10 @@ module rcg_fetch_realign
     end
   end
 
+  // the tile register follows the head crop until its hand-over starts
+  // no crop can end while a tile is pending, so pop needs no part in the enable
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (!tile_busy) begin
       tile_buf <= crop[0].buffer;
       tile.src_w <= crop[0].tile.src_w;
       tile.src_h <= crop[0].tile.src_h;

@@ -320,9 +320,10 @@ module rcg_resample
   logic             blend_clk;
   logic [7:0]       blend_weight_odd;
   logic             blend_half;
-  logic             pixel_valid;
-  logic             pixel_clk;
-  logic             pixel_half;
+  logic [7:0]       blend_weight_even;
+  logic             product_valid;
+  logic             product_clk;
+  logic             product_half;
   logic [LANES-1:0][7:0] pixels;
 
   rcg_clock_gate u_select_gate (
@@ -339,11 +340,11 @@ module rcg_resample
     .gclk      (blend_clk)
   );
 
-  rcg_clock_gate u_pixel_gate (
+  rcg_clock_gate u_product_gate (
     .clk       (clk),
     .enable    (blend_valid),
     .test_mode (test_mode),
-    .gclk      (pixel_clk)
+    .gclk      (product_clk)
   );
 
   always_ff @(posedge select_clk) begin
@@ -353,11 +354,12 @@ module rcg_resample
 
   always_ff @(posedge blend_clk) begin
     blend_weight_odd <= select_weight_odd;
+    blend_weight_even <= 8'd128 - select_weight_odd;
     blend_half <= select_half;
   end
 
-  always_ff @(posedge pixel_clk) begin
-    pixel_half <= blend_half;
+  always_ff @(posedge product_clk) begin
+    product_half <= blend_half;
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -366,11 +368,12 @@ module rcg_resample
     ) u_lane (
       .select_clk    (select_clk),
       .blend_clk     (blend_clk),
-      .pixel_clk     (pixel_clk),
+      .product_clk   (product_clk),
       .even_window   (even_window[2*lane+1:0]),
       .odd_window    (odd_window[2*lane+1:0]),
       .offset        (coord_offset[lane]),
       .frac_x        (coord_frac_x[lane]),
+      .weight_even   (blend_weight_even),
       .weight_odd    (blend_weight_odd),
       .pixel         (pixels[lane])
     );
@@ -383,14 +386,14 @@ module rcg_resample
       coord_valid <= 1'b0;
       select_valid <= 1'b0;
       blend_valid <= 1'b0;
-      pixel_valid <= 1'b0;
+      product_valid <= 1'b0;
     end else begin
       early_valid <= rd_en;
       late_valid <= early_valid;
       coord_valid <= late_valid;
       select_valid <= coord_valid;
       blend_valid <= select_valid;
-      pixel_valid <= blend_valid;
+      product_valid <= blend_valid;
     end
   end
 
@@ -399,7 +402,7 @@ module rcg_resample
   logic [63:0] beat_data;
 
   if (LANES == 8) begin : g_pack_full
-    assign beat_valid = pixel_valid;
+    assign beat_valid = product_valid;
     assign beat_data = pixels;
   end else begin : g_pack_half
     logic       hold_clk;
@@ -407,7 +410,7 @@ module rcg_resample
 
     rcg_clock_gate u_hold_gate (
       .clk       (clk),
-      .enable    (pixel_valid & ~pixel_half),
+      .enable    (product_valid & ~product_half),
       .test_mode (test_mode),
       .gclk      (hold_clk)
     );
@@ -416,7 +419,7 @@ module rcg_resample
       hold <= pixels;
     end
 
-    assign beat_valid = pixel_valid & pixel_half;
+    assign beat_valid = product_valid & product_half;
     assign beat_data = {pixels, hold};
   end
 

@@ -6,10 +6,10 @@ module rcg_tb;
   // read latency bound from the specification, with hand-over and reset lengths it does not yet state
   localparam int FETCH_LEAD = 64;
   localparam int READ_LATENCY = FETCH_LEAD + 24;
-  localparam int WRITE_HANDOVER_CYCLES = 4;
-  localparam real CORE_RESET_NS = 10.0;
-  localparam real CFG_RESET_NS = 10.0;
-  localparam real RDR_RESET_NS = 15.0;
+  localparam int WRITE_HANDOVER_CYCLES = 5;
+  localparam real CORE_RESET_NS = 7.6;
+  localparam real CFG_RESET_NS = 3.8;
+  localparam real RDR_RESET_NS = 5.0;
   localparam int UV_POINT = 14;
   localparam int DEPTH_POINT = 26;
 
@@ -679,6 +679,10 @@ module rcg_tb;
       #(CORE_RESET_NS);
       core_rst_n = 1'b1;
       reset_happened();
+
+      // words taken before det_ready falls may be cleared with the FIFO
+      wait (det_ready == 1'b0);
+      wait (det_ready == 1'b1);
       taken = u_det.taken;
       delivered = crops.size();
       wait_settled(4);
