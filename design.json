@@ -28,6 +28,7 @@
     "rtl/rcg_resample.sv",
     "rtl/rcg_resample_axis.sv",
     "rtl/rcg_resample_lane.sv",
+    "rtl/rcg_resample_rotate.sv",
     "rtl/rcg_reset_sync.sv",
     "rtl/rcg_sram_256x128.sv",
     "rtl/rcg_sync.sv",
