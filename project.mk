@@ -16,7 +16,7 @@ ci-bench:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci-bench
 
 ci-early: ci-flow
-	$(SIGNOFF) --early build/rcg/global_place.odb --out build/signoff/ci-early
+	$(SIGNOFF) --early $(RUN_DIR)/global_place.odb --out build/signoff/ci-early
 
 xcheck:
 	flow/scan/xcheck.sh build/xcheck

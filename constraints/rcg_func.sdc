@@ -87,32 +87,83 @@ set_output_delay {*}$cfg_outside -max 940 $axil_outputs
 set_output_delay {*}$cfg_outside -min 0 $axil_outputs
 
 # scan ports
-# The chains are idle in this mode; their ports get the shift mode's budget
-# against core_clk so that every endpoint stays constrained.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_outside -max 400 $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 400 $scan_outputs
-set_output_delay {*}$core_outside -min 0 $scan_outputs
+# Chains 0 and 1 hold cfg_clk flops, 2 to 6 core_clk flops and 7 rdr_clk
+# flops, as stitched. Their ports keep the shift budget against their own
+# clock here, because the chains are idle but their first and last flops are
+# functional registers.
+set scan_clocks {cfg_clk cfg_clk core_clk core_clk core_clk core_clk core_clk rdr_clk}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set outside [at_mean_arrival [lindex $scan_clocks $chain]]
+  set_input_delay {*}$outside -max 400 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max 400 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+}
 
 # resets
 # Each reset gets a zero input delay in its own domain only so that it counts
-# as constrained. The bound below replaces the setup check.
+# as constrained. The bounds below replace the recovery and setup checks.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
 set_input_delay {*}$rdr_outside 0 [get_ports rdr_rst_n]
-set reset_ports [get_ports {core_rst_n cfg_rst_n rdr_rst_n}]
-# Resets are asserted asynchronously, so their paths to the synchronizers
-# and to the registers behind them are bounded to one core period.
-set_max_delay $core_period -ignore_clock_latency -from $reset_ports -to [all_registers]
-set_false_path -hold -from $reset_ports -to [all_registers]
+
+# core_rst_n asserts asynchronously into its synchronizer, so it is bounded to one core period
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells u_core_reset/*]
+# an asynchronous assertion has no removal or hold requirement
+set_false_path -hold -from [get_ports core_rst_n] -to [get_cells u_core_reset/*]
+# cfg_rst_n asserts asynchronously into its synchronizer, so it is bounded to one core period
+set_max_delay $core_period -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_cells u_cfg_reset/*]
+# an asynchronous assertion has no removal or hold requirement
+set_false_path -hold -from [get_ports cfg_rst_n] -to [get_cells u_cfg_reset/*]
+# rdr_rst_n asserts asynchronously into its synchronizer, so it is bounded to one core period
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rdr_rst_n] -to [get_cells u_rdr_reset/*]
+# an asynchronous assertion has no removal or hold requirement
+set_false_path -hold -from [get_ports rdr_rst_n] -to [get_cells u_rdr_reset/*]
+
+# The ready and valid outputs that a reset forces low need no bound here. The
+# timer reaches them from a reset port only through the synchronizer's clear
+# arc, which it does not propagate, and the path from the synchronizer's
+# output is timed in its own domain.
+
+# synchronizers of the cfg reset
+set cfg_reset_out [get_cells u_cfg_reset/second_stage*]
+set cfg_reset_syncs [get_cells {u_cfg_hold/first_stage* u_purge_sync/first_stage*}]
+# the cfg reset output falls asynchronously, so its synchronizers get a one-period bound instead of a clocked check
+set_max_delay $core_period -ignore_clock_latency -from $cfg_reset_out -to $cfg_reset_syncs
+# a synchronizer's first stage has no hold requirement on an asynchronous edge
+set_false_path -hold -from $cfg_reset_out -to $cfg_reset_syncs
 
 # ingress fifo crossing
-# The Gray pointers and the FIFO words are the only paths between rdr_clk and
-# core_clk, each read through a synchronizer or after one, so they are bounded
-# to one core period in both directions.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks rdr_clk] -to [get_clocks core_clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rdr_clk]
-set_false_path -hold -from [get_clocks rdr_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rdr_clk]
+set word_store [get_cells u_ingress/words*]
+set word_output [get_cells ingress_det*]
+# synthesis names the Gray pointer registers after the synchronizer input they drive
+set rdr_pointer [get_cells {u_ingress/g_wptr_sync*.u_sync/d*}]
+set core_pointer [get_cells {u_ingress/g_rptr_sync*.u_sync/d*}]
+set rdr_pointer_sync [get_cells u_ingress/g_wptr_sync*.u_sync/first_stage*]
+set core_pointer_sync [get_cells u_ingress/g_rptr_sync*.u_sync/first_stage*]
+# a word is read only after its Gray pointer has crossed, so the store is bounded to one core period
+set_max_delay $core_period -ignore_clock_latency -from $word_store -to $word_output
+# a word is stable from two core cycles before its read until the read pointer crosses back, so there is no hold requirement
+set_false_path -hold -from $word_store -to $word_output
+# each Gray pointer changes one bit at a time, so its skew is bounded to one core period
+set_max_delay $core_period -ignore_clock_latency -from $rdr_pointer -to $rdr_pointer_sync
+# a synchronizer's first stage has no hold requirement on an asynchronous edge
+set_false_path -hold -from $rdr_pointer -to $rdr_pointer_sync
+# each Gray pointer changes one bit at a time, so its skew is bounded to one core period
+set_max_delay $core_period -ignore_clock_latency -from $core_pointer -to $core_pointer_sync
+# a synchronizer's first stage has no hold requirement on an asynchronous edge
+set_false_path -hold -from $core_pointer -to $core_pointer_sync
+
+# ingress reset handshake
+set rdr_flags [get_cells {u_ingress/rdr_hold* u_ingress/rdr_stopped*}]
+set rdr_flag_syncs [get_cells {u_ingress/u_hold_sync/first_stage* u_ingress/u_ack_sync/first_stage*}]
+set core_flag [get_cells u_ingress/core_stop*]
+set core_flag_sync [get_cells u_ingress/u_stop_sync/first_stage*]
+# each flag is a level held until its echo returns, so it is bounded to one core period
+set_max_delay $core_period -ignore_clock_latency -from $rdr_flags -to $rdr_flag_syncs
+# a synchronizer's first stage has no hold requirement on an asynchronous edge
+set_false_path -hold -from $rdr_flags -to $rdr_flag_syncs
+# the flag is a level held until its echo returns, so it is bounded to one core period
+set_max_delay $core_period -ignore_clock_latency -from $core_flag -to $core_flag_sync
+# a synchronizer's first stage has no hold requirement on an asynchronous edge
+set_false_path -hold -from $core_flag -to $core_flag_sync

@@ -84,12 +84,36 @@ set_input_delay {*}$rdr_outside -max 4000 [get_ports rdr_rst_n]
 set_input_delay {*}$rdr_outside -min 0 [get_ports rdr_rst_n]
 
 # ingress fifo crossing
-# The Gray pointers and the FIFO words keep the functional bound of one core
-# period and no hold check, because the two sides of the FIFO are clocked
-# through separate trees. Ports are left out, so scan_in keeps its budget.
-set rdr_registers [all_registers -clock rdr_clk]
-set core_registers [all_registers -clock core_clk]
-set_max_delay $core_period -ignore_clock_latency -from $rdr_registers -to $core_registers
-set_max_delay $core_period -ignore_clock_latency -from $core_registers -to $rdr_registers
-set_false_path -hold -from $rdr_registers -to $core_registers
-set_false_path -hold -from $core_registers -to $rdr_registers
+# The two sides of the FIFO are clocked through separate trees, so the
+# crossings keep their functional bound here and get no hold check.
+set word_store [get_cells u_ingress/words*]
+set word_output [get_cells ingress_det*]
+# synthesis names the Gray pointer registers after the synchronizer input they drive
+set rdr_pointer [get_cells {u_ingress/g_wptr_sync*.u_sync/d*}]
+set core_pointer [get_cells {u_ingress/g_rptr_sync*.u_sync/d*}]
+set rdr_pointer_sync [get_cells u_ingress/g_wptr_sync*.u_sync/first_stage*]
+set core_pointer_sync [get_cells u_ingress/g_rptr_sync*.u_sync/first_stage*]
+set rdr_flags [get_cells {u_ingress/rdr_hold* u_ingress/rdr_stopped*}]
+set rdr_flag_syncs [get_cells {u_ingress/u_hold_sync/first_stage* u_ingress/u_ack_sync/first_stage*}]
+set core_flag [get_cells u_ingress/core_stop*]
+set core_flag_sync [get_cells u_ingress/u_stop_sync/first_stage*]
+# a word is read only after its Gray pointer has crossed, so the store is bounded to one core period
+set_max_delay $core_period -ignore_clock_latency -from $word_store -to $word_output
+# a word is stable from two core cycles before its read until the read pointer crosses back, so there is no hold requirement
+set_false_path -hold -from $word_store -to $word_output
+# each Gray pointer changes one bit at a time, so its skew is bounded to one core period
+set_max_delay $core_period -ignore_clock_latency -from $rdr_pointer -to $rdr_pointer_sync
+# a synchronizer's first stage has no hold requirement on an asynchronous edge
+set_false_path -hold -from $rdr_pointer -to $rdr_pointer_sync
+# each Gray pointer changes one bit at a time, so its skew is bounded to one core period
+set_max_delay $core_period -ignore_clock_latency -from $core_pointer -to $core_pointer_sync
+# a synchronizer's first stage has no hold requirement on an asynchronous edge
+set_false_path -hold -from $core_pointer -to $core_pointer_sync
+# each flag is a level held until its echo returns, so it is bounded to one core period
+set_max_delay $core_period -ignore_clock_latency -from $rdr_flags -to $rdr_flag_syncs
+# a synchronizer's first stage has no hold requirement on an asynchronous edge
+set_false_path -hold -from $rdr_flags -to $rdr_flag_syncs
+# the flag is a level held until its echo returns, so it is bounded to one core period
+set_max_delay $core_period -ignore_clock_latency -from $core_flag -to $core_flag_sync
+# a synchronizer's first stage has no hold requirement on an asynchronous edge
+set_false_path -hold -from $core_flag -to $core_flag_sync

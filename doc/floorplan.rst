@@ -314,12 +314,13 @@ Placement
 ---------
 
 Global placement is routability driven at a target density of 60%, with the
-merge padding above. It is not timing driven, because at about 130,000 cells
-the timing-driven passes would take most of the time that CI allows, and the
-failing paths are logic depth that placement cannot remove. The scan stitch
-follows global placement. The detailed placement stage repairs slew,
-capacitance and long wires (``repair_design``), legalizes and mirrors. It
-does no timing repair yet, so no cell is SLVT.
+merge padding above. It is not timing driven. On this netlist a
+timing-driven pass had not reached its first placement iteration after 23
+minutes, while the routability-driven pass took 2 min 48 s with the scan
+stitch, and the failing paths are logic depth that placement cannot remove.
+The scan stitch follows global placement. The detailed placement stage
+repairs slew, capacitance and long wires (``repair_design``), legalizes and
+mirrors. It does no timing repair yet, so no cell is SLVT.
 
 The figures below come from ``make place`` at LANES = 8 with 8 threads, from
 synthesis to the placement reports. Timing is in the func mode at the SS

@@ -18,12 +18,28 @@ set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area_of($inst) $area
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    continue
   }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+# area by unit
+set unit_area {}
+set unit_cells {}
+dict for {unit members} [cells_by_unit $block] {
+  set area 0.0
+  foreach inst $members {
+    set area [expr {$area + $cell_area_of($inst)}]
+  }
+  dict set unit_area $unit $area
+  dict set unit_cells $unit [llength $members]
+}
+foreach unit [lsort [dict keys $unit_area]] {
+  puts [format "unit %-12s %7d cells %9.1f um2" $unit [dict get $unit_cells $unit] [dict get $unit_area $unit]]
 }
 if {[llength $macros] != 8} {
   error "expected 8 SRAMs, found [llength $macros]"
@@ -48,6 +64,10 @@ initialize_floorplan -site $site \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $view/openRoad/make_tracks.tcl
 
+# lane column wide enough for the resampler at its own density
+set lane_column [snap [expr {[dict get $unit_area u_resample] / ($core_height * $lane_density)}] $site_width]
+puts [format "lane column %.3f um" $lane_column]
+
 # bank pairs, from the east edge westwards, on whole sites
 set macro_width [expr {ceil([[[lindex $macros 0] getMaster] getWidth] / double($dbu) / $site_width) * $site_width}]
 set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
@@ -61,7 +81,7 @@ foreach pair {3 2 1 0} {
   dict set pair_x $pair $x
   if {$pair == $lane_pair + 1} {
     set lane_x1 $x
-    set x [expr {$x - [snap $lane_column $site_width]}]
+    set x [expr {$x - $lane_column}]
     set lane_x0 $x
   } elseif {$pair > 0} {
     set x [expr {$x - [snap $back_gap $site_width]}]

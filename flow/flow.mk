@@ -5,6 +5,7 @@ export RUN_DIR ?= build/$(DESIGN)
 export RTL ?= rtl/rcg_pkg.sv $(filter-out rtl/rcg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export SDC_FUNC := constraints/rcg_func.sdc
 export SDC_SHIFT := constraints/rcg_shift.sdc
+export LANES ?= 8
 export SCAN_HOOK ?= $(wildcard flow/scan/stitch.tcl)
 export TMPDIR := /tmp
 
@@ -39,7 +40,7 @@ build/platform/asap7/.done: build/platform/asap7.hash
 
 # synthesis
 $(RUN_DIR)/synth.hash: build/platform/asap7/.done FORCE
-	$(call stamp,$(RTL) flow/synth.tcl flow/synth.abc flow/config.tcl,$(RTL))
+	$(call stamp,$(RTL) flow/synth.tcl flow/synth.abc flow/config.tcl,$(RTL) LANES=$(LANES))
 
 $(RUN_DIR)/synth.v: $(RUN_DIR)/synth.hash
 	yosys -q -l $(LOG)/synth.log -c flow/synth.tcl
@@ -80,6 +81,8 @@ $(RUN_DIR)/report.hash: $(RUN_DIR)/place.odb FORCE
 $(RUN_DIR)/reports/place.txt: $(RUN_DIR)/report.hash
 	$(OPENROAD) -log $(LOG)/report.log flow/report.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -log $(LOG)/picture.log flow/picture.tcl
+	convert $(RUN_DIR)/place_full.png -resize 1000x -colors 16 $(RUN_DIR)/place.png
+	rm $(RUN_DIR)/place_full.png
 
 synth: $(RUN_DIR)/synth.v
 floorplan: $(RUN_DIR)/pdn.odb

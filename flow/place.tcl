@@ -6,7 +6,7 @@ read_constraints $::env(SDC_FUNC)
 check_constraints
 estimate_parasitics -placement
 
-set_placement_padding -instances [get_cells u_merge/*] -left $merge_padding -right $merge_padding
+pad_merge
 repair_design
 detailed_placement
 optimize_mirroring

@@ -19,6 +19,8 @@ report_checks -corner ss -path_delay max -group_path_count 1 -format end -digits
 report_checks -corner ss -path_delay max -group_path_count 5 -fields {slew cap fanout} \
   -format full_clock_expanded > $reports/place_setup.txt
 report_tns > $reports/place_tns.txt
+report_checks -corner ss -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -format short > $reports/place_worst.txt
 
 # size and Vt mix
 set block [ord::get_db_block]

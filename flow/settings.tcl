@@ -6,7 +6,7 @@ set site asap7sc7p5t
 set macro_halo 2.16
 set pin_channel 18.36
 set back_gap 4.32
-set lane_column 27.0
+set lane_density 0.55
 set lane_pair 1
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -41,4 +41,7 @@ set clock_min_layer M4
 
 # placement
 set place_density 0.60
+# Global placement is not timing driven, because at about 130,000 cells the
+# timing-driven passes take longer than the flow's time in CI.
+set place_timing_driven 0
 set merge_padding 1

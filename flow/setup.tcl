@@ -69,3 +69,51 @@ proc connect_supplies {} {
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
 }
+
+# Only registers keep their unit in the flat netlist, so each gate is given to
+# the unit of the nearest register whose input cone holds it.
+proc cells_by_unit {block} {
+  set frontier {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(DFF|SDF|ICG)} [$master getName]]} {
+      set unit [lindex [split [string map {\\ {}} [$inst getName]] /] 0]
+      set owner($inst) [expr {[string match u_* $unit] ? $unit : "top"}]
+      lappend frontier $inst
+    }
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [info exists owner([set source [$driver getInst]])]} {
+          continue
+        }
+        set owner($source) $owner($inst)
+        lappend next $source
+      }
+    }
+    set frontier $next
+  }
+  set units {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    dict lappend units [expr {[info exists owner($inst)] ? $owner($inst) : "top"}] $inst
+  }
+  return $units
+}
+
+# The merge window's compare-and-select is the congestion risk, so its cells
+# are padded to about two thirds of the density around them.
+proc pad_merge {} {
+  foreach inst [dict get [cells_by_unit [ord::get_db_block]] u_merge] {
+    dpl::set_padding_inst $inst $::merge_padding $::merge_padding
+  }
+}

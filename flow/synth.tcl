@@ -13,7 +13,7 @@ foreach lib $ss_libs {
 read_liberty -lib $sram_lib
 read_liberty -lib [lsearch -inline [liberty_files R SS] *SEQ*]
 
-read_slang -D SYNTHESIS --keep-hierarchy --top $design {*}$rtl
+read_slang -D SYNTHESIS --keep-hierarchy --top $design -G LANES=$lanes {*}$rtl
 hierarchy -check -top $design
 
 # Clock gates instantiated in another Vt are moved to the first Vt, so that

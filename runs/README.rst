@@ -30,3 +30,13 @@ and fill. A record of each run that decided something is beside this file.
      - not routed
      - 132,275
      - 17,209
+   * - 2026-12-22 second placement
+     - 45e420e
+     - detailed placement
+     - -640.8
+     - -209.9
+     - not run
+     - 0.19 (9 tiles)
+     - not routed
+     - 130,620
+     - 17,270

@@ -264,6 +264,12 @@ if {$::env(SCAN_HOOK) eq ""} {
   if {$plain} {
     fail "$plain flip-flops left without scan"
   }
+  # the func constraints time each chain's ports against the chain's clock
+  set channel [open [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "constraints/rcg_func.sdc"}]]
+  if {![regexp {set scan_clocks \{([^\}]*)\}} [read $channel] -> scan_clocks]} {
+    set scan_clocks {}
+  }
+  close $channel
   for {set chain 0} {$chain < 8} {incr chain} {
     set port [$block findBTerm "scan_out\[$chain\]"]
     set flop [source_flop [$port getNet]]
@@ -279,6 +285,8 @@ if {$::env(SCAN_HOOK) eq ""} {
       fail "scan_out\[$chain\] ends no chain"
     } elseif {[llength [lsort -unique $clocks]] != 1} {
       fail "chain $chain crosses clocks [lsort -unique $clocks]"
+    } elseif {[lindex $clocks 0] ne [lindex $scan_clocks $chain]} {
+      fail "chain $chain is on [lindex $clocks 0], but its ports are timed against [lindex $scan_clocks $chain]"
     }
   }
 }
