@@ -51,6 +51,15 @@ orders are in ``flow/pins/``, written by the floorplan script. The AXI4 read
 master connects to a NoC port across the die; its budget of 520 ps in and out
 leaves 393 ps inside the block.
 
+The crop interval of 512 cycles holds for every source region of up to 4,096
+pixels while the read latency, from the AR handshake to the first beat, stays
+within FETCH.lead + 28 cycles (92 cycles at the reset value of 64) and within
+about 129 cycles overall, the limit that 32 outstanding bursts set. Fetch
+issues the next region's reads before its buffer is free and holds early beats
+with ``m_axi_rready`` low, so the interconnect port must be able to hold up to
+288 beats (4,608 bytes) of read data without blocking other masters. The
+specification's fetch section derives these figures.
+
 Power
 -----
 
