@@ -174,7 +174,7 @@ module rcg_crop_port
 
   assign idle = ~pending_valid & ~port_active;
 
-  // outputs fall with the reset, ahead of the port register
+  // tvalid falls as soon as the reset is asserted
   assign crop_tvalid = port_valid & rst_n;
   assign crop_tdata = port_data;
   assign crop_tlast = port_last;
