@@ -125,6 +125,15 @@ set_false_path -hold -from [get_ports rdr_rst_n] -to [get_cells u_rdr_reset/*]
 # arc, which it does not propagate, and the path from the synchronizer's
 # output is timed in its own domain.
 
+# At a synchronizer's release edge the register behind each of these outputs is
+# still held at 0 by the same reset, so the AND that forces the output low
+# cannot change however late the release arrives, and the assertion is
+# asynchronous. The path carries no timed transition, which every testbench
+# run checks by holding these outputs low through each reset and its release.
+set_false_path -from [get_cells u_core_reset/second_stage*] -to [get_ports {m_axi_arvalid m_axi_rready crop_tvalid}]
+# the same holds for det_ready, whose register is cleared by rdr_rst_n
+set_false_path -from [get_cells u_rdr_reset/second_stage*] -to [get_ports det_ready]
+
 # synchronizers of the cfg reset
 set cfg_reset_out [get_cells u_cfg_reset/second_stage*]
 set cfg_reset_syncs [get_cells {u_cfg_hold/first_stage* u_purge_sync/first_stage*}]

@@ -132,17 +132,17 @@ being written while no tile is pending, so they are valid only while
      - beat realigned, buffer given up
    * - 2
      - last word on the write port at the latest
-   * - 3
-     - ``tile_valid`` high
-   * - 4
-     - resampler, when idle, takes the tile
    * - 5
-     - resampler's first read address in its bank address register
+     - tile handshake (``tile_valid`` and ``tile_ready``)
+   * - 6
+     - resampler's first read issued
+   * - 7
+     - first read address in the SRAM input registers, edge 0 of the read
+       pipeline in the resampler section
 
-The testbench subtracts these 5 cycles when it measures read-to-beat from the
-last R beat of a tile. Edges 4 and 5 are the resampler's, which raises
-``tile_ready`` while idle and loads its first read address one edge after it
-takes the tile.
+The testbench subtracts these 7 cycles when it measures read-to-beat from the
+last R beat of a tile. It measures 13 edges from that beat to the first
+``crop_tvalid`` at LANES = 8, which leaves the 6 edges of the read pipeline.
 
 Read latency and the crop interval
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

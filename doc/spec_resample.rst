@@ -5,7 +5,7 @@ Each of the eight SRAMs has its own input register (ce, we and address) in
 ``rcg_tilebuf``. The register takes the write request when fetch writes that
 bank of that buffer, and the read request when the resampler reads that
 buffer, so each SRAM is selected by the owner of its buffer. The two requests
-never meet on one buffer. The write data register is shared by the two SRAMs
+never meet on one buffer. The write data register serves the two SRAMs
 of one bank, because only one word is written per cycle. Each bank also has a
 channel register that takes the read data from the buffer that was read, one
 cycle after the SRAM access. ce is asserted only in a cycle in which the SRAM
@@ -54,7 +54,7 @@ Pipeline
 ^^^^^^^^
 
 Edges are counted from the edge at which the SRAM input register takes the
-read address (edge 0). The resampler issues the read one edge earlier.
+read address (edge 0). The resampler registers the read one edge earlier.
 
 .. list-table::
    :header-rows: 1

@@ -252,9 +252,9 @@ The workload run prints three figures for the sign-off command.
    * - ``read_to_beat``
      - First crop_tvalid of the first tile less its last R beat, less
        WRITE_HANDOVER_CYCLES
-     - 8 (13 cycles measured, less the 5 hand-over cycles)
+     - 6 (13 cycles measured, less the 7 hand-over cycles)
 
-The bench takes the hand-over count (5 cycles) from the specification's fetch
+The bench takes the hand-over count (7 cycles) from the specification's fetch
 section, and drives each reset for its minimum length from the specification:
 core_rst_n 7.6 ns (8 core_clk cycles), cfg_rst_n 3.8 ns (2 cfg_clk cycles) and
 rdr_rst_n 5.0 ns (2 rdr_clk cycles).

@@ -9,6 +9,18 @@ estimate_parasitics -placement
 pad_merge
 repair_design
 detailed_placement
+
+# setup repair on LVT cells first
+repair_timing -setup -repair_tns 20 -max_passes 200
+detailed_placement
+
+# then SLVT where LVT could not close, checked against the 25% cap in the report
+unset_dont_use [get_lib_cells */*_ASAP7_75t_$vt_repair]
+foreach pattern $dont_use_cells {
+  set_dont_use [get_lib_cells -quiet */$pattern]
+}
+repair_timing -setup -repair_tns 50 -max_passes 200
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 connect_supplies

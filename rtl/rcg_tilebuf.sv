@@ -28,7 +28,7 @@ module rcg_tilebuf (
     read_buf_out <= read_buf_sampled;
   end
 
-  // write data and channel registers of each bank, shared by both buffers
+  // write data and channel registers of each bank, common to both buffers
   for (genvar k = 0; k < 4; k++) begin : g_channel
     logic         write_enable;
     logic         write_clk;

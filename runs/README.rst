@@ -40,3 +40,23 @@ and fill. A record of each run that decided something is beside this file.
      - not routed
      - 130,620
      - 17,270
+   * - 2026-12-22 third placement
+     - 4e4616d
+     - detailed placement, LVT timing repair
+     - -131.9
+     - -3.9
+     - not run
+     - 0.97 (29 tiles)
+     - not routed
+     - 134,640
+     - 17,877
+   * - 2026-12-22 fourth placement
+     - see record
+     - detailed placement, LVT then SLVT timing repair
+     - -20.0
+     - -0.16
+     - not run
+     - 0.97 (29 tiles)
+     - not routed
+     - 134,699
+     - 17,883

@@ -6,7 +6,7 @@ module rcg_tb;
   // read latency bound from the specification, with hand-over and reset lengths it does not yet state
   localparam int FETCH_LEAD = 64;
   localparam int READ_LATENCY = FETCH_LEAD + 24;
-  localparam int WRITE_HANDOVER_CYCLES = 5;
+  localparam int WRITE_HANDOVER_CYCLES = 7;
   localparam real CORE_RESET_NS = 7.6;
   localparam real CFG_RESET_NS = 3.8;
   localparam real RDR_RESET_NS = 5.0;

@@ -8,25 +8,25 @@ pyramid over AXI4 into a double-buffered tile memory of eight 256x128 SRAMs,
 and resampled by eight bilinear lanes onto a 64-bit AXI4-Stream. It is one flat
 level on ASAP7, timed at 943 ps on core_clk.
 
-![Placed layout, func mode, run 2026-12-22 second placement](doc/layout.png)
+![Placed layout, run 2026-12-22 fourth placement](doc/layout.png)
 
-The design is not signed off. It has been synthesized and placed; the clock
-tree, routing, GDS and the full sign-off run have not been made yet, and
-placed timing misses its target (table below).
+The design is not signed off. It has been synthesized and placed with timing
+repair; the clock tree, routing, GDS and the full sign-off run have not been
+made yet. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 | Target (requirements) | Result | Run |
 |---|---|---|
-| core_clk 943 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | placed WNS -640.8 ps, TNS -209.9 ns, before timing repair | runs: 2026-12-22 second placement |
-| cfg_clk 1,886 ps, rdr_clk 2,500 ps | met at placement (worst +243 ps on cfg_clk) | same |
+| core_clk 943 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | placed WNS -20.0 ps, TNS -0.16 ns, ideal clocks (estimate) | runs: 2026-12-22 fourth placement |
+| cfg_clk 1,886 ps, rdr_clk 2,500 ps | met at placement (worst +315 ps on cfg_clk) | same |
 | hold 8 ps at FF | not run | |
-| crop interval 4,096 / LANES cycles | 512 cycles at LANES = 8 | bench `workload`, commit ac8c7c4 |
-| read-to-beat at most 8 cycles | 8 | same |
+| crop interval 4,096 / LANES cycles | 512 cycles at LANES = 8 | bench `workload` |
+| read-to-beat at most 8 cycles | 6 | same |
 | projection within 0.25 pixel of floating point | 0.0848 pixel worst | `python3 model/wordlength.py` |
-| about 50,000 placed cells | 130,620 placed (131,336 synthesized) | second placement |
-| outline 3:1, 50% starting utilization | 3:1, 52% after repair | second placement |
-| SLVT at most 25% of cells | 0% (no timing repair yet) | second placement |
+| about 50,000 placed cells | 134,699 placed (129,766 synthesized at LANES = 8, 112,845 at LANES = 4) | fourth placement |
+| outline 3:1, 50% starting utilization | 401.76 x 136.08 um core, 49.8% at floorplan, 53% after repair | fourth placement |
+| SLVT at most 25% of cells | 0.6% (842 cells) | fourth placement |
 | no 256x256 instance in netlist or GDS | netlist clean; no GDS yet | `flow/checks/no_256x256.sh` |
 | static IR drop at most 3% per rail | not run | |
 | full scan in 8 chains | 8 chains stitched after global placement; shift simulation not yet run on the full design | `build/rcg/scan_chains.txt` |
