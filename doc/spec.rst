@@ -293,6 +293,8 @@ gate open.
 
 .. include:: spec_fetch.rst
 
+.. include:: spec_resample.rst
+
 .. include:: spec_regs.rst
 
 .. include:: spec_model.rst

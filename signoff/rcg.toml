@@ -1,4 +1,4 @@
-include = "signoff/rcg.limits.toml"
+include = ["signoff/rcg.limits.toml", "signoff/rcg_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -46,3 +46,38 @@ input_ns = [0.0, 0.52]
 output_ns = [0.0, 0.52]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+reason = "core_rst_n asserts asynchronously and is released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.first_stage", "u_cfg_reset.second_stage"]
+reason = "cfg_rst_n asserts asynchronously and is released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rdr_rst_n"]
+to = ["u_rdr_reset.first_stage", "u_rdr_reset.second_stage"]
+reason = "rdr_rst_n asserts asynchronously and is released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.g_wptr_sync[*].u_sync.d", "u_ingress.g_rptr_sync[*].u_sync.d"]
+reason = "ingress FIFO pointers in Gray code, one bit changing at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.rdr_hold", "u_ingress.rdr_stopped", "u_ingress.core_stop"]
+reason = "reset handshake flags, each a level held until its echo returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.words"]
+to = ["ingress_det"]
+reason = "FIFO words are written before the write pointer crosses, and the output register loads a word only once the synchronized pointer shows it"
