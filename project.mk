@@ -13,7 +13,7 @@ model-check:
 	python3 model/check_model.py
 
 ci-bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci-bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
 ci-early: ci-flow
 	$(SIGNOFF) --early $(RUN_DIR)/global_place.odb --out build/signoff/ci-early
@@ -22,5 +22,6 @@ xcheck:
 	flow/scan/xcheck.sh build/xcheck
 
 # full sign-off, outside continuous integration
-signoff: build/rcg/final.odb
-	$(SIGNOFF) --out build/signoff/rcg
+signoff: $(RUN_DIR)/final.gds views final-picture
+	$(SIGNOFF) --out build/signoff/rcg; \
+	status=$$?; $(MAKE) own-checks own-checks-fail && exit $$status

@@ -94,14 +94,20 @@ Runs
        counters. Measures the crop interval, the lane count and read-to-beat.
    * - ``boxes``
      - R1, R4
-     - The boxes case against the model.
+     - The boxes case against the model. Then, on a 4,096 x 256 camera whose
+       stride is offset by half a word, a 34 x 32 box whose rows alternate
+       offsets 8 and 0 (realignment through the skid word), boxes that need
+       levels 3 and 5, and a box at 9.41 m whose reciprocal seed comes from
+       the middle of the table, each worked out in real arithmetic with a
+       guard against values near a rounding step.
    * - ``merge``
      - R4
      - The merge case. Two 34 x 120 boxes 12 rows apart whose 34 x 132 union
        needs level 1. A flush written 0 to 24 cycles after the second word of
        a folding pair, which must give either the union or both boxes, never
        a box twice. Age eviction at a limit of 1,024 cycles. Two full windows
-       at F = 91 (below), with FOLD_COUNT checked after each.
+       at F = 91 (below), with FOLD_COUNT checked after each, the second with
+       a box that folds into the second chain entry from the left.
    * - ``reset_core``
      - R6, R7
      - core_rst_n alone, three times in a crop and with reads outstanding,
@@ -116,7 +122,8 @@ Runs
        reset. Registers read their reset values, and the block works again
        once configured. Then every read-write register is written with ones,
        CTRL last, and after a second cfg_rst_n each one must read its reset
-       value.
+       value. Two detections held behind a flush when cfg_rst_n asserts must
+       never become crops, and PAIR_COUNT to FOLD_COUNT must not move.
    * - ``reset_rdr``
      - R6, R7
      - rdr_rst_n alone three times while words are in the ingress FIFO, with a
@@ -128,7 +135,9 @@ Runs
      - All three resets together, twelve times: after a random stretch of
        traffic, in each of eight core cycles after a detection word was taken,
        and in each of three core cycles after a CMD write was taken. Each
-       round ends with a checked crop and checked counters.
+       round ends with a checked crop and checked counters. Shift mode
+       (test_mode and scan_en high) is applied inside the first reset, and
+       every port must stay quiet.
    * - ``backpressure``
      - R8
      - crop_tready low for 1,000 cycles at beat phases 0 to 7, at beat 511 and
@@ -155,7 +164,8 @@ Runs
        strobes, reserved bits, unmapped addresses and locks. Exact counts of
        every counter with crops ending on both core phases of a cfg_clk cycle,
        and the clear command. A W1C of the crop-done bit moved against the
-       crop's last beat one or two core cycles at a time.
+       crop's last beat one or two core cycles at a time. Writes to 0x530,
+       0x930, 0xD30 and 0xFFC answer OKAY, read 0 and change no register.
 
 The W1C sweep cannot see from the ports at which edge the clear and the event
 act inside the block. It therefore checks that the bit stays set whenever the

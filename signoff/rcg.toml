@@ -2,10 +2,14 @@ include = ["signoff/rcg.limits.toml", "signoff/rcg_sources.toml"]
 design = "design.json"
 patience = 4
 
+# the routed database before its ECO can be judged with -D stage=route
+[vars]
+stage = "final"
+
 [files]
 synth = "build/rcg/synth.v"
-odb = "build/rcg/final.odb"
-gds = "build/rcg/final.gds"
+odb = "build/rcg/$stage.odb"
+gds = "build/rcg/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -81,3 +85,9 @@ scheme = "qualified"
 from = ["u_ingress.words"]
 to = ["ingress_det"]
 reason = "FIFO words are written before the write pointer crosses, and the output register loads a word only once the synchronized pointer shows it"
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "rcg_fetch_realign"
+text = ["if (skid_valid && extra_valid) begin"]
+reason = "an extra word follows only the last beat of an unaligned row, whose first beat forms no word and so empties the skid unless an extra word meets it there, which makes every such meeting need an earlier one, so no input ever has a skid word and an extra word valid together"

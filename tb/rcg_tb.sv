@@ -3,7 +3,7 @@
 module rcg_tb;
   import rcg_tb_pkg::*;
 
-  // read latency bound from the specification, with hand-over and reset lengths it does not yet state
+  // read latency bound, hand-over count and minimum reset lengths from the specification
   localparam int FETCH_LEAD = 64;
   localparam int READ_LATENCY = FETCH_LEAD + 24;
   localparam int WRITE_HANDOVER_CYCLES = 7;
@@ -16,6 +16,8 @@ module rcg_tb;
   // bench camera geometry
   localparam int IMAGE_WIDTH = 1024;
   localparam int IMAGE_HEIGHT = 512;
+  localparam int WIDE_WIDTH = 4096;
+  localparam int WIDE_HEIGHT = 256;
   localparam int CENTER_X = 520;
   localparam int FOCAL_X = 272;
   localparam int FOCAL_Y = 256;
@@ -91,6 +93,8 @@ module rcg_tb;
   logic [31:0]  s_axil_rdata;
   logic [1:0]   s_axil_rresp;
   logic         irq;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
   logic [7:0]   scan_out;
 
   rcg dut (
@@ -135,8 +139,8 @@ module rcg_tb;
     .s_axil_rdata   (s_axil_rdata),
     .s_axil_rresp   (s_axil_rresp),
     .irq            (irq),
-    .test_mode      (1'b0),
-    .scan_en        (1'b0),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .scan_in        (8'h00),
     .scan_out       (scan_out)
   );
@@ -275,8 +279,13 @@ module rcg_tb;
   int class_width[16] = '{0, 256, 256, 1024, 384, 640, 896, 256, 0, 0, 0, 0, 0, 0, 0, 0};
   int class_height[16] = '{0, 960, 256, 1024, 320, 320, 480, 232, 0, 0, 0, 0, 0, 0, 0, 0};
 
+  // widened for the level tests, with the stride offset by half a word
+  int image_width = IMAGE_WIDTH;
+  int image_height = IMAGE_HEIGHT;
+  int stride_skew = 0;
+
   function automatic int stride_of(int cam, int level);
-    return (ceil_shift(IMAGE_WIDTH, level) + 15) / 16 * 16 + 16 * (cam + 1);
+    return (ceil_shift(image_width, level) + 15) / 16 * 16 + 16 * (cam + 1) + stride_skew;
   endfunction
 
   function automatic longint base_of(int cam, int level);
@@ -292,7 +301,7 @@ module rcg_tb;
     p[10] = 32'(1 << DEPTH_POINT);
     for (int k = 0; k < 12; k++)
       reg_write(cam_reg(cam, CAM_P + 4 * k), p[k]);
-    reg_write(cam_reg(cam, CAM_IMG_SIZE), 32'(IMAGE_WIDTH | IMAGE_HEIGHT << 16));
+    reg_write(cam_reg(cam, CAM_IMG_SIZE), 32'(image_width | image_height << 16));
     reg_write(cam_reg(cam, CAM_FOCAL), 32'((FOCAL_X * 16) | (FOCAL_Y * 16) << 16));
     reg_write(cam_reg(cam, CAM_NEAR), 32'd64);
     reg_write(cam_reg(cam, CAM_LEVELS), 32'(levels));
@@ -345,8 +354,8 @@ module rcg_tb;
         int y1;
         x0 = u - w / 2 < 0 ? 0 : u - w / 2;
         y0 = row - h / 2 < 0 ? 0 : row - h / 2;
-        x1 = u - w / 2 + w - 1 > IMAGE_WIDTH - 1 ? IMAGE_WIDTH - 1 : u - w / 2 + w - 1;
-        y1 = row - h / 2 + h - 1 > IMAGE_HEIGHT - 1 ? IMAGE_HEIGHT - 1 : row - h / 2 + h - 1;
+        x1 = u - w / 2 + w - 1 > image_width - 1 ? image_width - 1 : u - w / 2 + w - 1;
+        y1 = row - h / 2 + h - 1 > image_height - 1 ? image_height - 1 : row - h / 2 + h - 1;
         if (wanted)
           expect_crop(cam, id, x0, y0, x1 - x0 + 1, y1 - y0 + 1);
       end
@@ -356,6 +365,46 @@ module rcg_tb;
   task automatic send(int column, int row, int cls, logic [3:0] cameras);
     int id;
     send_det(column, row, cls, cameras, 1'b1, id);
+  endtask
+
+  // any depth, with the box worked out in real arithmetic and kept clear of every rounding step
+  task automatic send_at_depth(int x, int y, int z, int cls, logic [3:0] cameras);
+    real u_exact;
+    real v_exact;
+    real w_exact;
+    real h_exact;
+    int  u;
+    int  v;
+    int  w;
+    int  h;
+    int  id;
+    u_exact = CENTER_X + real'(FOCAL_X) * x / z;
+    v_exact = real'(FOCAL_Y) * y / z;
+    w_exact = class_width[cls] / 256.0 * FOCAL_X * 128.0 / z;
+    h_exact = class_height[cls] / 256.0 * FOCAL_Y * 128.0 / z;
+    u = int'($floor(u_exact));
+    v = int'($floor(v_exact));
+    w = int'($floor(w_exact + 0.5));
+    h = int'($floor(h_exact + 0.5));
+    if (u_exact - u < 0.15 || u_exact - u > 0.85 || v_exact - v < 0.15 || v_exact - v > 0.85 ||
+        w_exact - w > 0.35 || w - w_exact > 0.35 || h_exact - h > 0.35 || h - h_exact > 0.35)
+      fail($sformatf("detection %0d,%0d,%0d lies within 0.15 pixel of a rounding step", x, y, z));
+    id = next_id;
+    next_id = next_id % 4095 + 1;
+    u_det.words.push_back(det_word(x, y, z, cls, id));
+    for (int cam = 0; cam < 4; cam++) begin
+      if (cameras[cam]) begin
+        int x0;
+        int y0;
+        int x1;
+        int y1;
+        x0 = u - w / 2 < 0 ? 0 : u - w / 2;
+        y0 = v - h / 2 < 0 ? 0 : v - h / 2;
+        x1 = u - w / 2 + w - 1 > image_width - 1 ? image_width - 1 : u - w / 2 + w - 1;
+        y1 = v - h / 2 + h - 1 > image_height - 1 ? image_height - 1 : v - h / 2 + h - 1;
+        expect_crop(cam, id, x0, y0, x1 - x0 + 1, y1 - y0 + 1);
+      end
+    end
   endtask
 
   // waits, each bounded
@@ -533,6 +582,48 @@ module rcg_tb;
     replay_case(name);
   endtask
 
+  // levels 0, 3 and 5 on a 4,096-pixel-wide image whose rows alternate between byte offsets 0 and 8
+  task automatic run_levels();
+    int first;
+    bit seen [6];
+    $display("covers R4 (levels 3 and 5) and rows realigned from alternating offsets");
+    u_mem.latency = 20;
+    u_crop.score_expected = 1'b1;
+    image_width = WIDE_WIDTH;
+    image_height = WIDE_HEIGHT;
+    stride_skew = 8;
+
+    // 18 x 1 m gives 612 x 32 pixels, 64 x 5 m gives 2,176 x 160
+    class_width[8] = 4608;
+    class_height[8] = 256;
+    class_width[9] = 16384;
+    class_height[9] = 1280;
+    configure(4'h1);
+    reg_write(REG_CMD, 32'h2);
+    first = crops.size();
+
+    // 34 x 32 from column 528, where every row at offset 8 ends in its last beat and the next row is aligned
+    send(1, 64, 2, 4'h1);
+    send(30, 40, 8, 4'h1);
+    send(90, 160, 9, 4'h1);
+
+    // at 9.41 m the reciprocal starts from seed 45 of the table, and the box is 29 x 27 at 520.45, 200.55
+    send_at_depth(2, 944, 1205, 2, 4'h1);
+    wait_pairs(4);
+    flush();
+    wait_delivered();
+    wait_idle();
+    for (int k = first; k < crops.size(); k++)
+      seen[crops[k].info.level] = 1'b1;
+    foreach (seen[level])
+      if ((level == 0 || level == 3 || level == 5) && !seen[level])
+        fail($sformatf("no crop at level %0d", level));
+
+    image_width = IMAGE_WIDTH;
+    image_height = IMAGE_HEIGHT;
+    stride_skew = 0;
+  endtask
+
   // sustained run: the workload case, with its 480-beat region, at the longest supported read latency
   task automatic run_workload();
     logic [31:0] id_value;
@@ -706,6 +797,9 @@ module rcg_tb;
     int          pairs;
     int          boxes;
     int          rejects;
+    int          detections;
+    int          held [8];
+    int          after [8];
     $display("covers R5 (a cfg reset seen by the core) and R7 (handshakes at reset, a cut AXI4-Lite write)");
     u_mem.latency = 40;
     u_crop.score_expected = 1'b1;
@@ -716,6 +810,28 @@ module rcg_tb;
     flush();
     wait_crops(2);
     wait_beat(200);
+
+    // two more detections wait behind the flush, so pairs and a box are held when the reset drops them
+    read_counter(CNT_DET, detections);
+    for (int k = 0; k < 2; k++) begin
+      int id;
+      send_det(16 * k, 450, 2, 4'hF, 1'b0, id);
+    end
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      bit still;
+      wait_cycles(32);
+      still = 1'b1;
+      for (int k = 0; k < 8; k++) begin
+        read_counter(k, after[k]);
+        if (k >= CNT_PAIR && k <= CNT_FOLD && after[k] != held[k])
+          still = 1'b0;
+      end
+      if (after[CNT_DET] == detections + 2 && still)
+        break;
+      held = after;
+    end
+    if (after[CNT_DET] != detections + 2)
+      fail($sformatf("DET_COUNT %0d, expected %0d with two detections held in the core", after[CNT_DET], detections + 2));
 
     // a write in flight when the reset arrives
     fork
@@ -749,6 +865,12 @@ module rcg_tb;
     reg_expect(REG_FETCH, 32'd64, "FETCH after cfg_rst_n");
     reg_expect(cam_reg(2, CAM_IMG_SIZE), 32'h0, "camera 2 IMG_SIZE after cfg_rst_n");
     u_crop.allow_old_config = 1'b0;
+    for (int k = CNT_PAIR; k <= CNT_FOLD; k++) begin
+      read_counter(k, after[k]);
+      if (after[k] != held[k])
+        fail($sformatf("counter %0d moved from %0d to %0d after cfg_rst_n dropped the held pairs and box", k, held[k],
+                       after[k]));
+    end
 
     // later crops need the configuration written again
     configure(4'hF);
@@ -837,7 +959,8 @@ module rcg_tb;
       int delivered;
       int id;
       u_mem.latency = $urandom_range(10, 60);
-      configure(4'h1);
+      if (round == 0)
+        configure(4'h1);
       for (int k = 0; k < 3; k++)
         send(16 * (k - 1), 100 + 100 * k, 2, 4'h1);
       if (round == 0) begin
@@ -867,10 +990,21 @@ module rcg_tb;
       cfg_rst_n = 1'b0;
       rdr_rst_n = 1'b0;
       regs_reset(1'b0);
-      #(RDR_RESET_NS);
-      core_rst_n = 1'b1;
-      cfg_rst_n = 1'b1;
-      rdr_rst_n = 1'b1;
+
+      // shift mode inside the first reset, where every port must stay quiet as well
+      if (round == 0) begin
+        test_mode = 1'b1;
+        scan_en = 1'b1;
+        wait_cycles(4);
+        pause_sub_cycle();
+        test_mode = 1'b0;
+        scan_en = 1'b0;
+      end
+      fork
+        #(CORE_RESET_NS) core_rst_n = 1'b1;
+        #(CFG_RESET_NS) cfg_rst_n = 1'b1;
+        #(RDR_RESET_NS) rdr_rst_n = 1'b1;
+      join
 
       // words still queued arrive with every camera disabled, so they are counted and dropped
       reset_happened(1'b1);
@@ -1051,7 +1185,6 @@ module rcg_tb;
       wait_cycles(3 * delay);
       flush();
       wait_pairs(pairs + 2);
-      wait_cycles(200);
       flush();
       wait_idle();
       union_count = crops_of(0, id_a, first, crop);
@@ -1223,6 +1356,8 @@ module rcg_tb;
       int boxes;
       int limit;
       int folds;
+      int second_x;
+      int second_y;
       configure(4'hF, 0, FETCH_LEAD, fraction);
       reg_write(REG_CMD, 32'h2);
       window_folds = 0;
@@ -1235,6 +1370,8 @@ module rcg_tb;
         x[k + 1] = x1 - 19;
         y[k + 1] = y1 - 5;
       end
+      second_x = x[1];
+      second_y = y[1];
       x[0] = x[3];
       y[0] = y[3];
       x[1] = x1;
@@ -1265,6 +1402,9 @@ module rcg_tb;
         overlap_shape(limit + 1, ux1 - ux0 + 1, uy1 - uy0 + 1, ow, oh);
         send_box(ux1 - ow + 1, uy1 - oh + 1, 6, 4'hF, fraction, x1, y1);
       end else begin
+        // a 34 x 32 box over the second chain box's left edge folds into it and moves that edge 14 pixels left
+        send_box(second_x - 14, second_y + 4, 2, 4'hF, fraction, x1, y1);
+
         // a 34 x 29 box decides on its own threshold, exactly at it, over E's bottom left corner
         limit = threshold(fraction, 0, 0, 33, 28);
         overlap_shape(limit, 34, 29, ow, oh);
@@ -1272,7 +1412,7 @@ module rcg_tb;
       end
 
       read_counter(CNT_BOX, boxes);
-      wait_pairs(4 * (round == 0 ? 8 : 5));
+      wait_pairs(4 * (round == 0 ? 8 : 6));
       flush();
       window_flush();
       wait_delivered();
@@ -1450,6 +1590,17 @@ module rcg_tb;
     reg_expect(REG_IRQ_STATUS, 32'h8, "IRQ_STATUS after refused writes");
     reg_write(REG_IRQ_STATUS, 32'h8);
 
+    // addresses above the camera blocks hold nothing, even where camera 0 IMG_SIZE would alias without bits 11:10
+    for (int k = 1; k < 4; k++)
+      reg_write(12'(k * 'h400 + 'h130), 32'hFFFF_FFFF);
+    reg_write(12'hFFC, 32'hFFFF_FFFF);
+    for (int k = 1; k < 4; k++)
+      reg_expect(12'(k * 'h400 + 'h130), 32'h0, "an address above the camera blocks");
+    reg_expect(12'hFFC, 32'h0, "the last address");
+    reg_expect(cam_reg(0, CAM_IMG_SIZE), 32'(IMAGE_WIDTH | IMAGE_HEIGHT << 16),
+               "camera 0 IMG_SIZE after writes above the camera blocks");
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after writes above the camera blocks");
+
     // every event counted, with crops ending on both core phases
     u_crop.score_expected = 1'b1;
     u_crop.ready_percent = 70;
@@ -1588,7 +1739,7 @@ module rcg_tb;
       "reset_all":   run_reset_all();
       "backpressure": run_backpressure();
       "axi_errors":  run_axi_errors();
-      "boxes":       run_case_only("boxes");
+      "boxes":       begin run_case_only("boxes"); quiesce(); run_levels(); end
       "merge":       begin run_merge(); quiesce(); run_window(); end
       "reconfig":    run_reconfig();
       "registers":   run_registers();

@@ -177,7 +177,11 @@ module rcg_tb_axil
     index = writes_issued;
     writes_issued++;
     write_queue.push_back(r);
-    wait (writes_done > index);
+
+    // Wait on the counter, not on the comparison. Verilator makes every inlined wait expression a trigger
+    // of its own, evaluated at every step, and those triggers took a third of the bench's time.
+    while (writes_done <= index)
+      @(writes_done);
     resp = write_resp[index];
   endtask
 
@@ -190,7 +194,8 @@ module rcg_tb_axil
     index = reads_issued;
     reads_issued++;
     read_queue.push_back(r);
-    wait (reads_done > index);
+    while (reads_done <= index)
+      @(reads_done);
     resp = read_resp[index];
     data = resp == ABORTED ? 32'h0 : read_data[index];
   endtask
