@@ -33,6 +33,10 @@ set area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # fill and decap cells are left out, so the figure also holds after routing
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst

@@ -1,30 +1,35 @@
 #!/bin/sh
+# usage: no_256x256.sh NETLIST_OR_GDS...
 set -eu
-withdrawn=fakeram7_256x256
+checks=$(dirname "$0")
 [ $# -gt 0 ] || { echo "usage: $0 NETLIST_OR_GDS..." >&2; exit 2; }
+
+# Any cell named for the withdrawn shape counts, whatever its prefix, and in a
+# GDS so does any cell with the withdrawn SRAM's footprint.
+pattern='[a-z0-9_]*256x256[a-z0-9_]*'
+withdrawn_lef=$FLOW_HOME/platforms/asap7/lef/fakeram7_256x256.lef
+
 status=0
 for file in "$@"; do
-  [ -f "$file" ] || { echo "$file: missing" >&2; status=1; continue; }
+  if [ ! -f "$file" ]; then
+    echo "$file: missing" >&2
+    status=1
+    continue
+  fi
   case "$file" in
     *.gds|*.gds.gz|*.gdsii)
-      found=$("${PYTHON_EXE:-python3}" -c '
-import sys, klayout.db as db
-layout = db.Layout()
-layout.read(sys.argv[1])
-names = {layout.cell(i).name for i in range(layout.cells())}
-hits = [c.name for c in layout.each_cell() for inst in c.each_inst() if inst.cell.name.startswith(sys.argv[2])]
-print(len(hits) + sum(1 for n in names if n.startswith(sys.argv[2])))
-' "$file" "$withdrawn") ;;
+      found=$("${PYTHON_EXE:-python3}" "$checks/no_256x256_gds.py" "$file" "$withdrawn_lef") || { echo "$file: unreadable" >&2; status=1; continue; } ;;
     *.gz)
-      found=$(zcat "$file" | grep -c "\b$withdrawn\b" || true) ;;
+      found=$(zcat "$file" | grep -Eoi "$pattern" | sort | uniq -c || true) ;;
     *)
-      found=$(grep -c "\b$withdrawn\b" "$file" || true) ;;
+      found=$(grep -Eoi "$pattern" "$file" | sort | uniq -c || true) ;;
   esac
-  if [ "$found" -ne 0 ]; then
-    echo "$file: $found reference(s) to $withdrawn" >&2
+  if [ -n "$found" ]; then
+    echo "$file: FAIL, 256x256 cells found:" >&2
+    echo "$found" >&2
     status=1
   else
-    echo "$file: no $withdrawn"
+    echo "$file: PASS, no 256x256 cell"
   fi
 done
 exit $status

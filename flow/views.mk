@@ -1,0 +1,46 @@
+VIEWS := $(RUN_DIR)/views
+ABSTRACT_VIEWS := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v
+CORNER_VIEWS := $(foreach corner,ss ff,$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
+SDC_VIEWS := $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+
+.PHONY: gds views final-picture
+
+# gds
+$(RUN_DIR)/gds.hash: $(RUN_DIR)/final.odb FORCE
+	$(call stamp,$< flow/gds.sh,)
+
+$(RUN_DIR)/final.gds: $(RUN_DIR)/gds.hash
+	flow/gds.sh $(RUN_DIR)/final.odb $@
+	flow/checks/no_256x256.sh $@
+
+# abstract, netlists, parasitics and timing models
+$(RUN_DIR)/views.hash: $(RUN_DIR)/final.odb FORCE
+	$(call stamp,$< flow/views.tcl flow/config.tcl flow/settings.tcl $(SDC_FUNC),)
+
+$(ABSTRACT_VIEWS) &: $(RUN_DIR)/views.hash
+	VIEW=abstract $(OPENROAD) -log $(LOG)/views_abstract.log flow/views.tcl
+
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(RUN_DIR)/views.hash
+	VIEW=$* $(OPENROAD) -log $(LOG)/views_$*.log flow/views.tcl
+
+# constraints by mode
+$(VIEWS)/$(DESIGN)_func.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(SDC_SHIFT)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# layout picture
+$(RUN_DIR)/final_picture.hash: $(RUN_DIR)/final.odb FORCE
+	$(call stamp,$< flow/final_picture.tcl,)
+
+$(RUN_DIR)/final.png: $(RUN_DIR)/final_picture.hash
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -log $(LOG)/final_picture.log flow/final_picture.tcl
+	convert $(RUN_DIR)/final_full.png -resize 1000x -colors 16 $@
+	rm $(RUN_DIR)/final_full.png
+
+gds: $(RUN_DIR)/final.gds
+views: $(RUN_DIR)/final.gds $(ABSTRACT_VIEWS) $(CORNER_VIEWS) $(SDC_VIEWS)
+final-picture: $(RUN_DIR)/final.png
