@@ -288,11 +288,22 @@ Clock plan
 core_clk, cfg_clk and rdr_clk enter on the west edge. The core_clk trunk runs
 east along the band north of the SRAMs, with branches down each pin channel.
 cfg_clk is balanced to the same insertion delay as core_clk, because the
-register file feeds the core datapath directly. The SRAM clock pins are
-clocked slightly earlier than the registers that drive their inputs, which
-lowers the hold repair at about 1,100 SRAM inputs, and the read path (218 ps
-into a nearby register) absorbs the difference. Clock gates are ICG cells
-behind ``rcg_clock_gate``.
+register file feeds the core datapath directly. The tree builder gives the
+cfg_clk tree about 200 ps less insertion delay at SS than the core_clk tree,
+so the clock tree stage adds BUFx4 cells at the cfg_clk root, one at a time,
+until the mean arrivals at the flops of the two clocks differ by less than
+half a buffer (about 13 ps).
+
+The SRAM clock pins are clocked slightly earlier than the registers that
+drive their inputs, which lowers the hold repair at about 1,100 SRAM inputs,
+and the read path (218 ps into a nearby register) absorbs the difference. The
+tree builder would put the SRAMs on a tree of their own, so their clock pins
+are disconnected before the tree is built. Each is then joined to the nearest
+leaf buffer of ungated core_clk flops, on the buffer's input net, one buffer
+delay ahead of the flops. Where a wire repair buffer drives that net, which
+can be far earlier, the pin joins the leaf's output net instead.
+
+Clock gates are ICG cells behind ``rcg_clock_gate``.
 
 Vt plan
 -------

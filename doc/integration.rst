@@ -66,4 +66,7 @@ Power
 The block's grid ends on M7, with its supply pins there. The chip's M8 straps
 feed it where they cross the block's M7 straps. The 3% static drop is the
 block's own share, measured from those crossings down; the chip grid above has
-a budget of its own.
+a budget of its own. The static drop analysis assumes M8 straps every 21.6 um,
+with VSS straps halfway between those of VDD, and feeds each rail at every
+crossing with its own M7 straps (``flow/power/sources.tcl`` writes the points
+into ``signoff/rcg_sources.toml`` from the power grid).

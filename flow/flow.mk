@@ -10,6 +10,9 @@ export SCAN_HOOK ?= $(wildcard flow/scan/stitch.tcl)
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+# detailed routing runs alone, so it gets more threads
+export ROUTE_THREADS ?= 12
+OPENROAD_ROUTE := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 LOG = $(RUN_DIR)/logs
 FLOW_TCL := flow/config.tcl flow/settings.tcl flow/setup.tcl
 
@@ -74,6 +77,34 @@ $(RUN_DIR)/place.hash: $(RUN_DIR)/global_place.odb FORCE
 $(RUN_DIR)/place.odb: $(RUN_DIR)/place.hash
 	$(OPENROAD) -log $(LOG)/place.log flow/place.tcl
 
+# clock trees, SRAM clock pins and hold repair
+$(RUN_DIR)/cts.hash: $(RUN_DIR)/place.odb FORCE
+	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/cts.tcl $(SDC_FUNC),$(THREADS))
+
+$(RUN_DIR)/cts.odb: $(RUN_DIR)/cts.hash
+	$(OPENROAD) -log $(LOG)/cts.log flow/cts.tcl
+
+# global route, with repair on its parasitics
+$(RUN_DIR)/groute.hash: $(RUN_DIR)/cts.odb FORCE
+	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/groute.tcl $(SDC_FUNC),$(THREADS))
+
+$(RUN_DIR)/groute.odb: $(RUN_DIR)/groute.hash
+	$(OPENROAD) -log $(LOG)/groute.log flow/groute.tcl
+
+# detailed route and fill
+$(RUN_DIR)/route.hash: $(RUN_DIR)/groute.odb FORCE
+	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/droute.tcl $(SDC_FUNC),$(ROUTE_THREADS))
+
+$(RUN_DIR)/route.odb: $(RUN_DIR)/route.hash
+	$(OPENROAD_ROUTE) -log $(LOG)/route.log flow/droute.tcl
+
+# last repairs on extracted parasitics, as an ECO on the routed database
+$(RUN_DIR)/final.hash: $(RUN_DIR)/route.odb FORCE
+	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/eco.tcl $(SDC_FUNC),$(ROUTE_THREADS))
+
+$(RUN_DIR)/final.odb: $(RUN_DIR)/final.hash
+	$(OPENROAD_ROUTE) -log $(LOG)/eco.log flow/eco.tcl
+
 # placement reports and picture
 $(RUN_DIR)/report.hash: $(RUN_DIR)/place.odb FORCE
 	$(call stamp,$< $(FLOW_TCL) flow/report.tcl flow/picture.tcl $(SDC_FUNC),$(THREADS))
@@ -87,6 +118,10 @@ $(RUN_DIR)/reports/place.txt: $(RUN_DIR)/report.hash
 synth: $(RUN_DIR)/synth.v
 floorplan: $(RUN_DIR)/pdn.odb
 place: $(RUN_DIR)/reports/place.txt
+cts: $(RUN_DIR)/cts.odb
+groute: $(RUN_DIR)/groute.odb
+route: $(RUN_DIR)/route.odb
+final: $(RUN_DIR)/final.odb
 
 ci-flow: $(RUN_DIR)/global_place.odb
 	$(OPENROAD) -log $(LOG)/check_floorplan.log flow/checks/floorplan.tcl

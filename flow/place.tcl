@@ -7,7 +7,12 @@ check_constraints
 estimate_parasitics -placement
 
 pad_merge
+
+# The func SDC holds scan_en and test_mode constant, so the resizer would
+# leave their nets, which reach every scan flop and clock gate, unbuffered.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 
 # setup repair on LVT cells first

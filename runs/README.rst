@@ -3,8 +3,9 @@ Runs
 
 Each row is one run of the flow on the complete RTL, named by its date and a
 short label, with the commit it was built from. Timing is func mode at the SS
-corner with 5% OCV and the SDC's uncertainty, on estimated wire parasitics
-before the clock tree (ideal clocks). Area is standard-cell area without taps
+corner with 5% OCV and the SDC's uncertainty, on estimated wire parasitics,
+with ideal clocks up to placement and the built tree after it. Hold is the
+flow's own estimate over both corners. Area is standard-cell area without taps
 and fill. A record of each run that decided something is beside this file.
 
 .. list-table::
@@ -60,3 +61,13 @@ and fill. A record of each run that decided something is beside this file.
      - not routed
      - 134,699
      - 17,883
+   * - 2026-12-23 clock tree, second pass
+     - see record
+     - clock tree with hold repair
+     - 0.0 at placement, not measured after the tree
+     - 0.0 at placement
+     - -183.9 ps after 21,722 buffers
+     - not routed
+     - not routed
+     - 161,625
+     - not measured

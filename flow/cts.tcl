@@ -1,0 +1,242 @@
+source flow/tree.tcl
+load_tree_stage $run/place.odb
+
+read_constraints $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+
+# SRAM clock pins off the tree builder's macro tree
+# The builder would give the SRAMs a tree of their own and clock them far
+# from the flops around them, so their pins are joined to the register tree
+# once it is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set pin [$inst findITerm clk]
+    lappend srams $inst [$pin getNet]
+    $pin disconnect
+  }
+}
+
+# register trees
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -repair_clock_nets
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+
+# SRAM clock pins on the register tree
+# Each pin joins the nearest leaf buffer of the same clock that drives flops
+# with no clock gate on the way, on its input net when a tree buffer drives
+# that net, so the SRAM is clocked one buffer delay ahead of the flops around
+# it. Behind a wire repair buffer the input net can be far earlier, and the
+# pin then joins the output net.
+proc root_port {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  set ports [$net getBTerms]
+  return [expr {[llength $ports] ? [[lindex $ports 0] getName] : ""}]
+}
+
+proc drives_flops {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]] && [drives_flops [[$inst findITerm Y] getNet]]} {
+    lappend leaves $inst [root_port [[$inst findITerm A] getNet]]
+  }
+}
+
+set sram_report [open $reports/cts_sram_clocks.txt w]
+foreach {sram old_net} $srams {
+  set pin [$sram findITerm clk]
+  set clock [root_port $old_net]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance inf
+  foreach {buffer root} $leaves {
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$root eq $clock && $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no ungated $clock leaf buffer for [$sram getName]"
+  }
+  set name [$best getName]
+  set upstream [[[[$best findITerm A] getNet] getFirstOutput] getInst]
+  set side [expr {[string match clkbuf_* [$upstream getName]] ? "A" : "Y"}]
+  $pin connect [[$best findITerm $side] getNet]
+  puts $sram_report [format "%s %s %s/%s %.1f um" [$sram getName] $clock $name $side \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+close $sram_report
+
+# timing with the built tree and the port budgets that follow it
+read_tree_constraints
+estimate_parasitics -placement
+
+# cfg_clk tree delayed to the insertion delay of core_clk
+# The register file feeds the core datapath directly, so the two trees must
+# arrive together. Buffers are added at the cfg_clk root until the mean
+# arrivals at the flops, at the slow corner, differ by less than half a buffer.
+proc mean_arrival {clock} {
+  sta::worst_slack -max
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      continue
+    }
+    # a pin that no clock edge reaches reads as NaN or infinity
+    set arrival [$path arrival]
+    if {![catch {expr {$arrival >= 0 && $arrival < 1e-8}} valid] && $valid} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count * 1e12}]
+}
+
+set cfg_port [lindex [[$block findBTerm cfg_clk] getBPins] 0]
+set cfg_box [lindex [$cfg_port getBoxes] 0]
+set cfg_location [list [expr {[$cfg_box xMax] / double([$block getDbUnitsPerMicron]) + 2.0}] \
+  [expr {([$cfg_box yMin] + [$cfg_box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+set balance_report [open $reports/cts_balance.txt w]
+for {set added 0} {$added < $balance_buffers_max} {incr added} {
+  set core_mean [mean_arrival core_clk]
+  set cfg_mean [mean_arrival cfg_clk]
+  puts $balance_report [format "%d buffers: core_clk %.1f ps, cfg_clk %.1f ps" $added $core_mean $cfg_mean]
+  flush $balance_report
+  if {$core_mean - $cfg_mean < $balance_step / 2.0} {
+    break
+  }
+  insert_buffer -buffer_cell $balance_buffer -net cfg_clk -location $cfg_location \
+    -buffer_name cfg_clk_delay_$added -net_name cfg_clk_delay_$added
+}
+close $balance_report
+
+# gated branches delayed to the ungated flops of their clock
+# The tree builder reaches the clock gates by a sparser tree than the flops,
+# so a gated branch can arrive 80 ps early at SS. Each gate whose flops arrive
+# on average more than half a buffer before the ungated flops of the same
+# clock gets that many buffers ahead of its clock pin.
+proc gate_above {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc pin_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  set arrival [$path arrival]
+  if {[catch {expr {$arrival >= 0 && $arrival < 1e-8}} valid] || !$valid} {
+    return ""
+  }
+  return [expr {$arrival * 1e12}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
+set gate_pins {}
+foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+  dict set gate_pins [[sta::sta_to_db_inst $cell] getName] \
+    [get_pins -of_objects $cell -filter "direction == input && is_clock == 1"]
+}
+sta::worst_slack -max
+set gate_report [open $reports/cts_gates.txt w]
+set inserted 0
+foreach clock {core_clk cfg_clk} {
+  set ungated {}
+  set gated {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[set arrival [pin_arrival $pin]] eq ""} {
+      continue
+    }
+    set gate [gate_above [[sta::sta_to_db_pin $pin] getNet]]
+    if {$gate eq ""} {
+      lappend ungated $arrival
+    } else {
+      dict lappend gated $gate $arrival
+    }
+  }
+  set target [mean $ungated]
+  dict for {name arrivals} $gated {
+    set count [expr {round(($target - [mean $arrivals]) / $balance_step)}]
+    if {$count < 1} {
+      continue
+    }
+    set clock_pin [dict get $gate_pins $name]
+    lassign [[$block findInst $name] getLocation] x y
+    set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    puts $gate_report [format "%s %s %.1f ps early, %d buffers" $clock $name [expr {$target - [mean $arrivals]}] $count]
+    for {set added 0} {$added < $count} {incr added} {
+      insert_buffer -buffer_cell $balance_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+        -location $location -buffer_name gate_delay_$inserted -net_name gate_delay_net_$inserted
+      incr inserted
+    }
+  }
+}
+puts $gate_report "total $inserted buffers"
+close $gate_report
+detailed_placement
+report_clock_skew -digits 1 > $reports/cts_skew_before_repair.txt
+report_clock_latency -digits 1 > $reports/cts_latency_before_repair.txt
+
+# hold at both corners
+# Setup repair with the built tree made no progress in 30 minutes at this
+# size, so it waits for the global route and the ECO on extracted parasitics.
+allow_slvt
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+# hold buffers ahead of the SRAM inputs, as chains named by the resizer
+set report [open $reports/cts_sram_holds.txt w]
+set total 0
+foreach {sram old_net} $srams {
+  set count 0
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [string match hold* [[$driver getInst] getName]]} {
+      incr count
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  puts $report "[$sram getName] $count"
+  incr total $count
+}
+puts $report "total $total"
+close $report
+
+report_clock_skew -digits 1 > $reports/cts_skew.txt
+report_clock_latency -digits 1 > $reports/cts_latency.txt
+
+write_db $run/cts.odb

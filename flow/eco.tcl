@@ -1,0 +1,84 @@
+source flow/tree.tcl
+load_tree_stage $run/route.odb
+read_tree_constraints
+set block [ord::get_db_block]
+
+# extracted parasitics, one rule set for both corners
+proc extract {name} {
+  extract_parasitics -ext_model_file $::view/rcx_patterns.rules
+  write_spef $::run/$name.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::run/$name.spef
+  }
+}
+
+proc report_slack {file} {
+  set report [open $file w]
+  foreach corner {ss ff} {
+    puts $report [format "%s setup wns %.1f ps, tns %.1f ps" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner]]
+    puts $report [format "%s hold wns %.1f ps, tns %.1f ps" $corner \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  close $report
+}
+
+extract route
+report_slack $reports/eco_before.txt
+report_checks -corner ss -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 \
+  > $reports/eco_before_setup.txt
+report_checks -corner ff -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 \
+  > $reports/eco_before_hold.txt
+
+# where the repairs land, to know which wires to redo
+proc cell_places {block} {
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
+set before [cell_places $block]
+remove_fillers
+global_route -start_incremental
+allow_slvt
+repair_timing -setup -repair_tns 100 -max_passes 100
+repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+detailed_placement
+
+# rewire every net on a cell that is new, moved or resized
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[set wire [$net getWire]] ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+  -output_drc $reports/eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+
+filler_placement $fill_cells
+check_placement -verbose
+connect_supplies
+write_db $run/final.odb
+
+extract final
+report_slack $reports/eco_after.txt

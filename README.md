@@ -10,27 +10,30 @@ level on ASAP7, timed at 943 ps on core_clk.
 
 ![Placed layout, run 2026-12-22 fourth placement](doc/layout.png)
 
-The design is not signed off. It has been synthesized and placed with timing
-repair; the clock tree, routing, GDS and the full sign-off run have not been
-made yet. Open items are listed in `signoff/pending`.
+The design is not signed off. It has been synthesized, placed with timing
+repair, and taken through the clock tree with hold repair; detailed routing,
+GDS and the full sign-off run have not been reached. Open items are listed in
+`signoff/pending`.
 
 ## Targets and results
 
 | Target (requirements) | Result | Run |
 |---|---|---|
-| core_clk 943 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | placed WNS -20.0 ps, TNS -0.16 ns, ideal clocks (estimate) | runs: 2026-12-22 fourth placement |
-| cfg_clk 1,886 ps, rdr_clk 2,500 ps | met at placement (worst +315 ps on cfg_clk) | same |
-| hold 8 ps at FF | not run | |
+| core_clk 943 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | placed setup WNS 0.0 ps with ideal clocks (estimate); not measured after the tree | runs: clock tree, second pass |
+| cfg_clk 1,886 ps, rdr_clk 2,500 ps | met at placement | same |
+| hold 8 ps at FF | -183.9 ps after 21,722 hold buffers (flow's estimate) | same |
+| cfg_clk balanced to core_clk | port registers 17.7 ps apart at SS, 24.6 ps at FF (bar 20 ps) | `flow/checks/clock_balance.tcl` on the tree database |
 | crop interval 4,096 / LANES cycles | 512 cycles at LANES = 8 | bench `workload` |
 | read-to-beat at most 8 cycles | 6 | same |
 | projection within 0.25 pixel of floating point | 0.0848 pixel worst | `python3 model/wordlength.py` |
-| about 50,000 placed cells | 134,699 placed (129,766 synthesized at LANES = 8, 112,845 at LANES = 4) | fourth placement |
-| outline 3:1, 50% starting utilization | 401.76 x 136.08 um core, 49.8% at floorplan, 53% after repair | fourth placement |
-| SLVT at most 25% of cells | 0.6% (842 cells) | fourth placement |
-| no 256x256 instance in netlist or GDS | netlist clean; no GDS yet | `flow/checks/no_256x256.sh` |
+| about 50,000 placed cells | 134,699 placed before the tree, 161,625 with it and its hold buffers (129,766 synthesized at LANES = 8) | fourth placement, clock tree |
+| outline 3:1, 50% starting utilization | 401.76 x 136.08 um core, 50.1% at floorplan (cells, taps and SRAMs over the core) | `flow/checks/utilization.tcl` |
+| SLVT at most 25% of cells | 0.2% (276 of 161,625 cells) | `flow/checks/vt_mix.tcl` on the tree database |
+| no 256x256 instance in netlist or GDS | synthesized, placed and tree netlists clean; no final GDS yet | `flow/checks/no_256x256.sh` |
 | static IR drop at most 3% per rail | not run | |
-| full scan in 8 chains | 8 chains stitched after global placement; shift simulation not yet run on the full design | `build/rcg/scan_chains.txt` |
+| full scan in 8 chains | 8 chains, 1,114 to 2,199 flops; shift simulation passes on the placed netlist | `flow/scan/shift_sim.sh` |
 | signals on M1 to M7 | not routed yet | |
+| coverage 90% of lines and branches | 99.8% of lines, 99.8% of branches | `signoff run --only coverage` |
 
 ## Layout of the repository
 
@@ -58,9 +61,14 @@ The test command, run by `.ci/run`:
     make ci
 
 It checks the generated cases against the model, runs `signoff run
-signoff/rcg.toml --only lock,design,bench,mutants`, takes the design through
+signoff/rcg.toml --only lock,design,bench,coverage,mutants`, takes the design through
 synthesis, floorplan, power grid, global placement and scan stitching, holds the
 placed database to the floorplan and scan targets and the netlist to the
 256x256 rule, runs `signoff run --early` on the placed database, and runs the
 four-state reset check in Icarus. `make place` goes on through timing repair
-and detailed placement. `build/` should be a link to a cache folder.
+and detailed placement, `make cts` and `make groute` through the clock tree and
+global routing, `make route` and `make final` through detailed routing and the
+ECO on the routed database. `make signoff` builds the GDS, the hand-off views
+and the layout picture, runs the full sign-off and then the project's own
+checks (`make own-checks`), each of which `make own-checks-fail` shows failing
+on a bad input. `build/` should be a link to a cache folder.
