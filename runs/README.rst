@@ -17,7 +17,7 @@ and fill. A record of each run that decided something is beside this file.
      - Setup WNS (ps)
      - Setup TNS (ns)
      - Hold
-     - GPL overflow
+     - Overflow (GPL, or GRT where named)
      - DRC
      - Cells
      - Cell area (um2)
@@ -68,6 +68,16 @@ and fill. A record of each run that decided something is beside this file.
      - 0.0 at placement
      - -183.9 ps after 21,722 buffers
      - not routed
+     - not routed
+     - 161,625
+     - not measured
+   * - 2026-12-23 global route
+     - see record
+     - global route, before its repair
+     - -227.5
+     - -37.5
+     - -143.3 ps
+     - 0 (GRT, 24.5% usage)
      - not routed
      - 161,625
      - not measured

@@ -19,9 +19,9 @@ GDS and the full sign-off run have not been reached. Open items are listed in
 
 | Target (requirements) | Result | Run |
 |---|---|---|
-| core_clk 943 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | placed setup WNS 0.0 ps with ideal clocks (estimate); not measured after the tree | runs: clock tree, second pass |
-| cfg_clk 1,886 ps, rdr_clk 2,500 ps | met at placement | same |
-| hold 8 ps at FF | -183.9 ps after 21,722 hold buffers (flow's estimate) | same |
+| core_clk 943 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS -227.5 ps, TNS -37.5 ns at global route with the built tree, not yet repaired (estimate); 0.0 ps at placement with ideal clocks | runs: global route |
+| cfg_clk 1,886 ps, rdr_clk 2,500 ps | met at placement | runs: clock tree |
+| hold 8 ps at FF | -143.3 ps at global route after 21,722 hold buffers (flow's estimate) | runs: clock tree, global route |
 | cfg_clk balanced to core_clk | port registers 17.7 ps apart at SS, 24.6 ps at FF (bar 20 ps) | `flow/checks/clock_balance.tcl` on the tree database |
 | crop interval 4,096 / LANES cycles | 512 cycles at LANES = 8 | bench `workload` |
 | read-to-beat at most 8 cycles | 6 | same |
@@ -32,7 +32,7 @@ GDS and the full sign-off run have not been reached. Open items are listed in
 | no 256x256 instance in netlist or GDS | synthesized, placed and tree netlists clean; no final GDS yet | `flow/checks/no_256x256.sh` |
 | static IR drop at most 3% per rail | not run | |
 | full scan in 8 chains | 8 chains, 1,114 to 2,199 flops; shift simulation passes on the placed netlist | `flow/scan/shift_sim.sh` |
-| signals on M1 to M7 | not routed yet | |
+| signals on M1 to M7 | global route on M2 to M7, no overflow (24.5% usage); not detailed-routed | runs: global route |
 | coverage 90% of lines and branches | 99.8% of lines, 99.8% of branches | `signoff run --only coverage` |
 
 ## Layout of the repository
