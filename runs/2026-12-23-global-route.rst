@@ -41,3 +41,17 @@ setup repair after the tree stalled (runs, clock tree), and the hold figure
 still carries the SRAM clock skew found there. Both must be fixed in the clock
 tree stage before detailed routing is worth starting; detailed routing, the
 ECO, GDS and the full sign-off run were not run.
+
+The stage's repair then buffered 43 nets (83 buffers) and repaired hold on
+global route parasitics:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 1114 endpoints with hold violations.
+       0 | ... | -143.286 | -7561.168 | u_fetch/u_realign/wr_addr[0]$_DFF_P_/SI
+   final | 0 | 2239 | 0 | +0.5% | 10.002 | 0.000 | u_regs/...
+   [INFO RSZ-0032] Inserted 2239 hold buffers.
+
+Hold then meets the 10 ps margin in the flow's estimate, with 23,961 hold
+buffers in all. Setup was not repaired, and the final global route after the
+incremental repairs was not read for overflow beyond the stage's completion.

@@ -73,10 +73,10 @@ and fill. A record of each run that decided something is beside this file.
      - not measured
    * - 2026-12-23 global route
      - see record
-     - global route, before its repair
-     - -227.5
+     - global route with hold repair
+     - -227.5 (before repair, setup not repaired)
      - -37.5
-     - -143.3 ps
+     - +10.0 ps after 2,239 more buffers
      - 0 (GRT, 24.5% usage)
      - not routed
      - 161,625

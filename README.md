@@ -21,7 +21,7 @@ GDS and the full sign-off run have not been reached. Open items are listed in
 |---|---|---|
 | core_clk 943 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS -227.5 ps, TNS -37.5 ns at global route with the built tree, not yet repaired (estimate); 0.0 ps at placement with ideal clocks | runs: global route |
 | cfg_clk 1,886 ps, rdr_clk 2,500 ps | met at placement | runs: clock tree |
-| hold 8 ps at FF | -143.3 ps at global route after 21,722 hold buffers (flow's estimate) | runs: clock tree, global route |
+| hold 8 ps at FF | +10.0 ps at global route after 23,961 hold buffers (flow's estimate over both corners) | runs: clock tree, global route |
 | cfg_clk balanced to core_clk | port registers 17.7 ps apart at SS, 24.6 ps at FF (bar 20 ps) | `flow/checks/clock_balance.tcl` on the tree database |
 | crop interval 4,096 / LANES cycles | 512 cycles at LANES = 8 | bench `workload` |
 | read-to-beat at most 8 cycles | 6 | same |
