@@ -24,12 +24,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
-# SRAM clock pins on the register tree
-# Each pin joins the nearest leaf buffer of the same clock that drives flops
-# with no clock gate on the way, on its input net when a tree buffer drives
-# that net, so the SRAM is clocked one buffer delay ahead of the flops around
-# it. Behind a wire repair buffer the input net can be far earlier, and the
-# pin then joins the output net.
+# SRAM clock buffers
+# An SRAM clock pin loads a leaf like forty flops, so each SRAM gets a buffer
+# of its own beside the pin, on the input net of the nearest leaf buffer of
+# ungated flops.
 proc root_port {net} {
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
     set inst [$driver getInst]
@@ -58,7 +56,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-set sram_report [open $reports/cts_sram_clocks.txt w]
+set sram_buffers {}
+set dbu [$block getDbUnitsPerMicron]
 foreach {sram old_net} $srams {
   set pin [$sram findITerm clk]
   set clock [root_port $old_net]
@@ -76,14 +75,18 @@ foreach {sram old_net} $srams {
   if {$best eq ""} {
     error "no ungated $clock leaf buffer for [$sram getName]"
   }
-  set name [$best getName]
-  set upstream [[[[$best findITerm A] getNet] getFirstOutput] getInst]
-  set side [expr {[string match clkbuf_* [$upstream getName]] ? "A" : "Y"}]
-  $pin connect [[$best findITerm $side] getNet]
-  puts $sram_report [format "%s %s %s/%s %.1f um" [$sram getName] $clock $name $side \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set name sram_clock_buffer_[llength $sram_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] $name]
+  $buffer setLocation [expr {$x - $dbu}] $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clock_net_[llength $sram_buffers]]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  lappend sram_buffers $sram $buffer
 }
-close $sram_report
+detailed_placement
 
 # timing with the built tree and the port budgets that follow it
 read_tree_constraints
@@ -204,6 +207,61 @@ foreach clock {core_clk cfg_clk} {
 puts $gate_report "total $inserted buffers"
 close $gate_report
 detailed_placement
+
+# SRAM clocks against the registers that write them
+proc launch_registers {inst} {
+  set registers {}
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [set net [$iterm getNet]] ne "NULL"} {
+      lappend frontier $net
+    }
+  }
+  set seen {}
+  for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getName]] || [set driver [$net getFirstOutput]] eq "NULL"} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set cell [$driver getInst]
+      if {[regexp {^(DFF|SDF)} [[$cell getMaster] getName]]} {
+        dict set registers [$cell getName] 1
+        continue
+      }
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal] && [set input [$iterm getNet]] ne "NULL"} {
+          lappend next $input
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict keys $registers]
+}
+
+proc named_pin {inst pin} {
+  return [get_pins "[$inst getName]/$pin"]
+}
+
+sta::worst_slack -max
+set sram_report [open $reports/cts_sram_clocks.txt w]
+foreach {sram buffer} $sram_buffers {
+  set arrivals {}
+  foreach name [launch_registers $sram] {
+    if {[set arrival [pin_arrival [get_pins $name/CLK]]] ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no timed register drives [$sram getName]"
+  }
+  puts $sram_report [format "%s on %s: clock %.1f ps, its %d input registers %.1f to %.1f ps, mean %.1f ps" \
+    [$sram getName] [[[$buffer findITerm A] getNet] getName] [pin_arrival [named_pin $sram clk]] \
+    [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
+}
+close $sram_report
 report_clock_skew -digits 1 > $reports/cts_skew_before_repair.txt
 report_clock_latency -digits 1 > $reports/cts_latency_before_repair.txt
 
