@@ -2,7 +2,7 @@ source flow/tree.tcl
 load_tree_stage $run/groute.odb
 read_tree_constraints
 
-detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+detailed_route \
   -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {
   error "unrouted nets remain"

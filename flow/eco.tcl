@@ -4,6 +4,7 @@ read_tree_constraints
 set block [ord::get_db_block]
 
 # extracted parasitics, one rule set for both corners
+define_process_corner -ext_model_index 0 X
 proc extract {name} {
   extract_parasitics -ext_model_file $::view/rcx_patterns.rules
   write_spef $::run/$name.spef
@@ -43,9 +44,24 @@ set before [cell_places $block]
 remove_fillers
 global_route -start_incremental
 allow_slvt
-repair_timing -setup -repair_tns 100 -max_passes 100
+repair_timing -setup -repair_tns 100 -max_passes 100 -max_iterations 2000 -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+
+# Cells that the repair left alone are locked while the new and resized ones
+# are legalized, so that their wires stand.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # rewire every net on a cell that is new, moved or resized
 set touched {}
@@ -69,7 +85,7 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
-detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+detailed_route \
   -output_drc $reports/eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "unrouted nets remain"
