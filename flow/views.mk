@@ -3,7 +3,7 @@ ABSTRACT_VIEWS := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)
 CORNER_VIEWS := $(foreach corner,ss ff,$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
 SDC_VIEWS := $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
 
-.PHONY: gds views final-picture
+.PHONY: gds views final-picture congestion-picture
 
 # gds
 $(RUN_DIR)/gds.hash: $(RUN_DIR)/final.odb FORCE
@@ -41,6 +41,16 @@ $(RUN_DIR)/final.png: $(RUN_DIR)/final_picture.hash
 	convert $(RUN_DIR)/final_full.png -resize 1000x -colors 16 $@
 	rm $(RUN_DIR)/final_full.png
 
+# congestion map of the global route
+$(RUN_DIR)/congestion_picture.hash: $(RUN_DIR)/groute.odb FORCE
+	$(call stamp,$< flow/congestion_picture.tcl flow/late_settings.tcl,)
+
+$(RUN_DIR)/congestion.png: $(RUN_DIR)/congestion_picture.hash
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -threads 4 -log $(LOG)/congestion_picture.log flow/congestion_picture.tcl
+	convert $(RUN_DIR)/congestion_full.png -resize 1000x -colors 32 $@
+	rm $(RUN_DIR)/congestion_full.png
+
 gds: $(RUN_DIR)/final.gds
 views: $(RUN_DIR)/final.gds $(ABSTRACT_VIEWS) $(CORNER_VIEWS) $(SDC_VIEWS)
 final-picture: $(RUN_DIR)/final.png
+congestion-picture: $(RUN_DIR)/congestion.png
