@@ -81,3 +81,23 @@ and fill. A record of each run that decided something is beside this file.
      - not routed
      - 161,625
      - not measured
+   * - 2026-12-23 first detailed route
+     - 945fc94, with the stage's fix (see record)
+     - detailed route, stopped in its second iteration
+     - as global route, not repaired
+     - as global route
+     - as global route
+     - 0 (GRT, 24.5% usage)
+     - 45,620 after the first iteration
+     - 161,625
+     - not measured
+   * - 2026-12-23 SRAM clock buffers
+     - see record
+     - global route with hold repair
+     - -139.1 (before repair, setup not repaired)
+     - -37.0
+     - -88.4 ps after the tree's 17,816 buffers, +10.0 ps after 1,691 more
+     - 0 (GRT, 24.2% usage)
+     - not routed
+     - 159,498
+     - not measured
