@@ -266,8 +266,8 @@ report_clock_skew -digits 1 > $reports/cts_skew_before_repair.txt
 report_clock_latency -digits 1 > $reports/cts_latency_before_repair.txt
 
 # hold at both corners
-# Setup repair with the built tree made no progress in 30 minutes at this
-# size, so it waits for the global route and the ECO on extracted parasitics.
+# Setup is repaired at global route, on its parasitics, ahead of that stage's
+# own hold repair.
 allow_slvt
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
 detailed_placement

@@ -22,8 +22,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
-# hold only, because setup repair with the built tree stalls at this size
+# setup, then hold
 allow_slvt
+repair_timing -setup -repair_tns 100 -max_iterations 300 -verbose
+report_worst_slack -max -digits 1 > $reports/groute_after_setup.txt
+report_tns -digits 1 >> $reports/groute_after_setup.txt
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement

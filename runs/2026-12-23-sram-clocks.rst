@@ -116,3 +116,30 @@ The congestion map of this global route (doc/congestion.png, written by
 the front end west of the SRAM pairs, which holds projection, boxes and the
 merge window, and a band along the north edge. The detailed route of the earlier database
 (runs, first detailed route) left most of its violations in such areas.
+
+Clock balance
+-------------
+
+The own clock balance check on this global route database reads the core_clk
+and cfg_clk port registers 12.6 ps apart at SS (pass) and 21.7 ps at FF, over
+the 20 ps bar, because the cfg_clk root buffers are counted at SS only.
+
+Setup repair trial
+------------------
+
+repair_timing -setup -repair_tns 100 was run on this global route database,
+outside the stage and on placement parasitics, to see whether setup repair
+with the built tree ends at this size:
+
+.. code-block:: text
+
+   TRIAL before wns -111.78 tns -12701.3
+   final | 4 | 3762 | 60 | 0 | 29 | +0.0% | -23.663 | -6262.4 | -1094.9 | 123 | u_merge/u_region/oversize_q$_DFF_P_/D
+   [INFO RSZ-0051] Resized 3762 instances: 53 up, 0 up match, 0 down, 3709 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   TRIAL after wns -23.66 tns -1094.9 seconds 1604
+
+It ended in 27 minutes, mostly by moving 3,709 cells to SLVT (about 2.5% of
+the cells), with 123 endpoints still failing. The global route stage now
+repairs setup this way ahead of its hold repair. That stage has not been run
+with it yet.

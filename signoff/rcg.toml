@@ -29,6 +29,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the eight chains are stitched on the placed database"
 
+# ports that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]"]
+reason = "every read burst starts on a 16-byte beat of the 128-bit bus, so the four low address bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp"]
+reason = "the register file answers writes with OKAY or SLVERR and every read with OKAY, so these response bits are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are whole 32-bit words, so the byte offset within a word is not decoded"
+
 # budgets of the ports that the specification leaves to the team
 [[timing.port]]
 name = "scan_*"
