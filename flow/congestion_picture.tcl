@@ -2,6 +2,7 @@ source flow/tree.tcl
 load_tree_stage $run/groute.odb
 
 # routing congestion of the stage's own global route, redone on the saved database
+source flow/route_settings.tcl
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

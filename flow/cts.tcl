@@ -94,14 +94,18 @@ estimate_parasitics -placement
 
 # cfg_clk tree delayed to the insertion delay of core_clk
 # The register file feeds the core datapath directly, so the two trees must
-# arrive together. Buffers are added at the cfg_clk root until the mean
-# arrivals at the flops, at the slow corner, differ by less than half a buffer.
-proc mean_arrival {clock} {
+# arrive together at both corners. Buffers are added at the cfg_clk root while
+# one more, at the step the last one gave, would bring the larger of the two
+# differences (slow corner late arrivals, fast corner early arrivals) down.
+# With both corners loaded, the latest arrival is the slow corner's and the
+# earliest the fast corner's.
+proc mean_arrival {clock min_max} {
   sta::worst_slack -max
+  sta::worst_slack -min
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $min_max]
     if {$path eq "NULL"} {
       continue
     }
@@ -115,21 +119,35 @@ proc mean_arrival {clock} {
   return [expr {$sum / $count * 1e12}]
 }
 
+proc clock_differences {} {
+  list [expr {[mean_arrival core_clk max] - [mean_arrival cfg_clk max]}] \
+    [expr {[mean_arrival core_clk min] - [mean_arrival cfg_clk min]}]
+}
+
 set cfg_port [lindex [[$block findBTerm cfg_clk] getBPins] 0]
 set cfg_box [lindex [$cfg_port getBoxes] 0]
 set cfg_location [list [expr {[$cfg_box xMax] / double([$block getDbUnitsPerMicron]) + 2.0}] \
   [expr {([$cfg_box yMin] + [$cfg_box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
 set balance_report [open $reports/cts_balance.txt w]
+puts $balance_report "core_clk mean arrival less cfg_clk mean arrival at the flops"
+lassign [clock_differences] slow fast
+set step_slow $balance_step
+set step_fast $balance_step
 for {set added 0} {$added < $balance_buffers_max} {incr added} {
-  set core_mean [mean_arrival core_clk]
-  set cfg_mean [mean_arrival cfg_clk]
-  puts $balance_report [format "%d buffers: core_clk %.1f ps, cfg_clk %.1f ps" $added $core_mean $cfg_mean]
+  puts $balance_report [format "%d buffers: slow corner %.1f ps, fast corner %.1f ps" $added $slow $fast]
   flush $balance_report
-  if {$core_mean - $cfg_mean < $balance_step / 2.0} {
+  set now [expr {max(abs($slow), abs($fast))}]
+  set next [expr {max(abs($slow - $step_slow), abs($fast - $step_fast))}]
+  if {$next >= $now} {
     break
   }
   insert_buffer -buffer_cell $balance_buffer -net cfg_clk -location $cfg_location \
     -buffer_name cfg_clk_delay_$added -net_name cfg_clk_delay_$added
+  lassign [clock_differences] new_slow new_fast
+  set step_slow [expr {$slow - $new_slow}]
+  set step_fast [expr {$fast - $new_fast}]
+  set slow $new_slow
+  set fast $new_fast
 }
 close $balance_report
 

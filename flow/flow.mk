@@ -86,21 +86,21 @@ $(RUN_DIR)/cts.odb: $(RUN_DIR)/cts.hash
 
 # global route, with repair on its parasitics
 $(RUN_DIR)/groute.hash: $(RUN_DIR)/cts.odb FORCE
-	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/groute.tcl $(SDC_FUNC),$(THREADS))
+	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/route_settings.tcl flow/groute.tcl $(SDC_FUNC),$(THREADS))
 
 $(RUN_DIR)/groute.odb: $(RUN_DIR)/groute.hash
 	$(OPENROAD) -log $(LOG)/groute.log flow/groute.tcl
 
 # detailed route and fill
 $(RUN_DIR)/route.hash: $(RUN_DIR)/groute.odb FORCE
-	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/droute.tcl $(SDC_FUNC),$(ROUTE_THREADS))
+	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/route_settings.tcl flow/droute.tcl $(SDC_FUNC),$(ROUTE_THREADS))
 
 $(RUN_DIR)/route.odb: $(RUN_DIR)/route.hash
 	$(OPENROAD_ROUTE) -log $(LOG)/route.log flow/droute.tcl
 
 # last repairs on extracted parasitics, as an ECO on the routed database
 $(RUN_DIR)/final.hash: $(RUN_DIR)/route.odb FORCE
-	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/eco.tcl $(SDC_FUNC),$(ROUTE_THREADS))
+	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/route_settings.tcl flow/eco.tcl $(SDC_FUNC),$(ROUTE_THREADS))
 
 $(RUN_DIR)/final.odb: $(RUN_DIR)/final.hash
 	$(OPENROAD_ROUTE) -log $(LOG)/eco.log flow/eco.tcl

@@ -2,9 +2,8 @@ source flow/tree.tcl
 load_tree_stage $run/cts.odb
 read_tree_constraints
 
-# routing resources
-# M2 carries the followpin rails and most pin access, so global routing
-# leaves it more room than the layers above.
+# routing resources (flow/route_settings.tcl)
+source flow/route_settings.tcl
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

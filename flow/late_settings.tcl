@@ -7,7 +7,6 @@ set balance_step 30
 set balance_buffers_max 16
 
 # routing
-set route_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 set eco_hold_margin 5
 set sram_clock_buffer BUFx8_ASAP7_75t_L

@@ -43,7 +43,7 @@ $(RUN_DIR)/final.png: $(RUN_DIR)/final_picture.hash
 
 # congestion map of the global route
 $(RUN_DIR)/congestion_picture.hash: $(RUN_DIR)/groute.odb FORCE
-	$(call stamp,$< flow/congestion_picture.tcl flow/late_settings.tcl,)
+	$(call stamp,$< flow/congestion_picture.tcl flow/late_settings.tcl flow/route_settings.tcl,)
 
 $(RUN_DIR)/congestion.png: $(RUN_DIR)/congestion_picture.hash
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -threads 4 -log $(LOG)/congestion_picture.log flow/congestion_picture.tcl
