@@ -22,6 +22,13 @@ xcheck:
 	flow/scan/xcheck.sh build/xcheck
 
 # full sign-off, outside continuous integration
-signoff: $(RUN_DIR)/final.gds views final-picture
-	$(SIGNOFF) --out build/signoff/rcg; \
-	status=$$?; $(MAKE) own-checks own-checks-fail && exit $$status
+# STAGE=route judges the routed database before its ECO.
+STAGE ?= final
+STAGE_CHECKS := $(if $(filter final,$(STAGE)),,FINAL_ODB=$(RUN_DIR)/$(STAGE).odb FINAL_GDS=$(RUN_DIR)/$(STAGE).gds FINAL_V=$(RUN_DIR)/$(STAGE).v)
+signoff: $(RUN_DIR)/$(STAGE).gds $(if $(filter final,$(STAGE)),views final-picture,$(RUN_DIR)/$(STAGE).v)
+	$(SIGNOFF) -D stage=$(STAGE) --out build/signoff/rcg; \
+	status=$$?; $(MAKE) own-checks own-checks-fail $(STAGE_CHECKS) && exit $$status
+
+# netlist of the routed database, for the own checks with STAGE=route
+$(RUN_DIR)/route.v: $(RUN_DIR)/route.odb flow/netlist.tcl
+	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) -log $(LOG)/netlist_route.log flow/netlist.tcl

@@ -105,6 +105,9 @@ proc mean_arrival {clock min_max} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![dict exists $::port_registers [get_full_name [$pin instance]]]} {
+      continue
+    }
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $min_max]
     if {$path eq "NULL"} {
       continue
@@ -119,6 +122,23 @@ proc mean_arrival {clock min_max} {
   return [expr {$sum / $count * 1e12}]
 }
 
+# The specification holds the registers at the ports to the balance, so the
+# means are taken over them: registers that a data input reaches or that
+# reach an output, as the own clock balance check counts them.
+set port_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {test_mode scan_en core_rst_n cfg_rst_n rdr_rst_n}} {
+    lappend port_inputs $port
+  }
+}
+set port_registers {}
+foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
+  [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  if {![$pin is_top_level_port]} {
+    dict set port_registers [get_full_name [$pin instance]] 1
+  }
+}
+
 proc clock_differences {} {
   list [expr {[mean_arrival core_clk max] - [mean_arrival cfg_clk max]}] \
     [expr {[mean_arrival core_clk min] - [mean_arrival cfg_clk min]}]
@@ -129,7 +149,7 @@ set cfg_box [lindex [$cfg_port getBoxes] 0]
 set cfg_location [list [expr {[$cfg_box xMax] / double([$block getDbUnitsPerMicron]) + 2.0}] \
   [expr {([$cfg_box yMin] + [$cfg_box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
 set balance_report [open $reports/cts_balance.txt w]
-puts $balance_report "core_clk mean arrival less cfg_clk mean arrival at the flops"
+puts $balance_report "core_clk mean arrival less cfg_clk mean arrival at the port registers"
 lassign [clock_differences] slow fast
 set step_slow $balance_step
 set step_fast $balance_step

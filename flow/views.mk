@@ -5,12 +5,15 @@ SDC_VIEWS := $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
 
 .PHONY: gds views final-picture congestion-picture
 
-# gds
-$(RUN_DIR)/gds.hash: $(RUN_DIR)/final.odb FORCE
+# the stamp is kept, or make would take it for an intermediate file
+.PRECIOUS: $(RUN_DIR)/gds_%.hash
+
+# gds, of the ECO's database or, as route.gds, of the routed one before it
+$(RUN_DIR)/gds_%.hash: $(RUN_DIR)/%.odb FORCE
 	$(call stamp,$< flow/gds.sh,)
 
-$(RUN_DIR)/final.gds: $(RUN_DIR)/gds.hash
-	flow/gds.sh $(RUN_DIR)/final.odb $@
+$(RUN_DIR)/%.gds: $(RUN_DIR)/gds_%.hash
+	flow/gds.sh $(RUN_DIR)/$*.odb $@
 	flow/checks/no_256x256.sh $@
 
 # abstract, netlists, parasitics and timing models
