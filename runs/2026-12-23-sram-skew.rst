@@ -23,8 +23,18 @@ step of the last one would bring the larger difference down
    8 buffers: slow corner 18.3 ps, fast corner 20.4 ps
    9 buffers: slow corner -7.2 ps, fast corner 7.2 ps
 
-The stage stopped at 9. The own check has not yet been run on a database of
-this tree.
+The stage stopped at 9. The own check (flow/checks/clock_balance.tcl, one
+corner a session) on the stage's database, with parasitics estimated from
+placement:
+
+.. code-block:: text
+
+   corner ss, cts.odb, parasitics estimated from placement
+   difference of the means: 11.8 ps at the port registers, 14.1 ps over all registers
+   clock balance PASS: core_clk and cfg_clk port registers are 11.8 ps apart at ss
+   corner ff, cts.odb, parasitics estimated from placement
+   difference of the means: 7.5 ps at the port registers, 3.9 ps over all registers
+   clock balance PASS: core_clk and cfg_clk port registers are 7.5 ps apart at ff
 
 Write register skew trial
 -------------------------

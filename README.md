@@ -11,18 +11,20 @@ level on ASAP7, timed at 943 ps on core_clk.
 ![Placed layout, run 2026-12-22 fourth placement](doc/layout.png)
 
 The design is not signed off. It has been synthesized, placed with timing
-repair, taken through the clock tree and global route with hold repair, and
-started in detailed routing, which did not finish. GDS and the full sign-off
-run have not been reached. Open items are listed in `signoff/pending`.
+repair, and taken through the clock tree and global route with setup and hold
+repair. Two detailed routes were stopped in their second iteration; their
+first iterations left 45,620 and then 37,530 violations. The detailed route
+stage now stops after its first iteration. GDS and the full sign-off run have not
+been reached. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 | Target (requirements) | Result | Run |
 |---|---|---|
-| core_clk 943 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS -139.1 ps, TNS -37.0 ns at global route with the built tree, not yet repaired (estimate); 0.0 ps at placement with ideal clocks | runs: SRAM clock buffers |
+| core_clk 943 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS -52.6 ps, TNS -9.6 ns at global route after its setup repair (flow's estimate; -157.6 ps, -42.8 ns before it); 0.0 ps at placement with ideal clocks | runs: setup repair at global route |
 | cfg_clk 1,886 ps, rdr_clk 2,500 ps | met at placement | runs: clock tree |
 | hold 8 ps at FF | +10.0 ps at global route after 19,507 hold buffers (flow's estimate over both corners) | runs: SRAM clock buffers |
-| cfg_clk balanced to core_clk | port registers 12.6 ps apart at SS, 21.7 ps at FF (bar 20 ps) | `flow/checks/clock_balance.tcl` on the global route database of the SRAM clock buffer run |
+| cfg_clk balanced to core_clk | port registers 11.8 ps apart at SS, 7.5 ps at FF (bar 20 ps), placement parasitics | `flow/checks/clock_balance.tcl` on the clock tree database of 8f4b3f4 |
 | crop interval 4,096 / LANES cycles | 512 cycles at LANES = 8 | bench `workload` |
 | read-to-beat at most 8 cycles | 6 | same |
 | projection within 0.25 pixel of floating point | 0.0848 pixel worst | `python3 model/wordlength.py` |
@@ -32,7 +34,7 @@ run have not been reached. Open items are listed in `signoff/pending`.
 | no 256x256 instance in netlist or GDS | synthesized, placed and tree netlists clean; no final GDS yet | `flow/checks/no_256x256.sh` |
 | static IR drop at most 3% per rail | not run | |
 | full scan in 8 chains | 8 chains, 1,114 to 2,199 flops; shift simulation passes on the placed netlist | `flow/scan/shift_sim.sh` |
-| signals on M1 to M7 | global route on M2 to M7, no overflow (24.2% usage); detailed route stopped in its second iteration with 45,620 violations after the first | runs: SRAM clock buffers, first detailed route |
+| signals on M1 to M7 | global route on M2 to M7, no overflow (26.0% usage); detailed route stopped in its second iteration, 37,530 violations after the first | runs: routing resources |
 | coverage 90% of lines and branches | 99.8% of lines, 99.8% of branches | `signoff run --only coverage` |
 
 ## Layout of the repository
