@@ -101,3 +101,23 @@ and fill. A record of each run that decided something is beside this file.
      - not routed
      - 159,498
      - not measured
+   * - 2026-12-23 second detailed route
+     - 4b2ed8f (see record)
+     - detailed route, stopped in its second iteration
+     - -142.7 (global route, not repaired)
+     - -39.2
+     - -11.1 ps (global route, before repair)
+     - 0 (GRT, 26.1% usage)
+     - 37,530 after the first iteration
+     - as SRAM clock buffers
+     - not measured
+   * - 2026-12-23 setup repair at global route
+     - 8f4b3f4
+     - global route with setup and hold repair
+     - -52.6 (-157.6 before repair)
+     - -9.6 (-42.8 before repair)
+     - -88.4 ps after the tree's 17,313 buffers, +10.0 ps after 2,249 more
+     - 0 (GRT, 26.0% usage)
+     - not routed
+     - 159,679
+     - not measured

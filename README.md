@@ -23,14 +23,14 @@ been reached. Open items are listed in `signoff/pending`.
 |---|---|---|
 | core_clk 943 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS -52.6 ps, TNS -9.6 ns at global route after its setup repair (flow's estimate; -157.6 ps, -42.8 ns before it); 0.0 ps at placement with ideal clocks | runs: setup repair at global route |
 | cfg_clk 1,886 ps, rdr_clk 2,500 ps | met at placement | runs: clock tree |
-| hold 8 ps at FF | +10.0 ps at global route after 19,507 hold buffers (flow's estimate over both corners) | runs: SRAM clock buffers |
+| hold 8 ps at FF | +10.0 ps at global route after 19,562 hold buffers (flow's estimate over both corners) | runs: setup repair at global route |
 | cfg_clk balanced to core_clk | port registers 11.8 ps apart at SS, 7.5 ps at FF (bar 20 ps), placement parasitics | `flow/checks/clock_balance.tcl` on the clock tree database of 8f4b3f4 |
 | crop interval 4,096 / LANES cycles | 512 cycles at LANES = 8 | bench `workload` |
 | read-to-beat at most 8 cycles | 6 | same |
 | projection within 0.25 pixel of floating point | 0.0848 pixel worst | `python3 model/wordlength.py` |
-| about 50,000 placed cells | 134,699 placed before the tree, 159,498 with it and its hold buffers (129,766 synthesized at LANES = 8) | fourth placement, SRAM clock buffers |
+| about 50,000 placed cells | 134,699 placed before the tree, 159,679 with it and its hold buffers (129,766 synthesized at LANES = 8) | fourth placement, setup repair at global route |
 | outline 3:1, 50% starting utilization | 401.76 x 136.08 um core, 50.1% at floorplan (cells, taps and SRAMs over the core) | `flow/checks/utilization.tcl` |
-| SLVT at most 25% of cells | 0.2% (276 of 159,498 cells) | `flow/checks/vt_mix.tcl` on the global route database of the SRAM clock buffer run |
+| SLVT at most 25% of cells | 2.7% (4,358 of 159,679 cells) | `flow/checks/vt_mix.tcl` on the global route database of 8f4b3f4 |
 | no 256x256 instance in netlist or GDS | synthesized, placed and tree netlists clean; no final GDS yet | `flow/checks/no_256x256.sh` |
 | static IR drop at most 3% per rail | not run | |
 | full scan in 8 chains | 8 chains, 1,114 to 2,199 flops; shift simulation passes on the placed netlist | `flow/scan/shift_sim.sh` |
