@@ -63,3 +63,9 @@ The own Vt check on the saved database:
 
 This database is the start of the next detailed route, which the stage now
 stops after its first iteration (runs, routing resources).
+
+The congestion map of this global route (doc/congestion.png, from `make
+congestion-picture`) has no overflow. With less M2 capacity left by the
+adjustments, more of the core reads near full than in the SRAM clock buffer
+run's map, and the largest near-full area is again the front end in the
+west, where the placement is densest (runs, routing resources).
