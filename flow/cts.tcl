@@ -303,6 +303,9 @@ close $sram_report
 report_clock_skew -digits 1 > $reports/cts_skew_before_repair.txt
 report_clock_latency -digits 1 > $reports/cts_latency_before_repair.txt
 
+# scan chains taken in order of clock arrival, ahead of the hold repair
+source flow/scan/order.tcl
+
 # hold at both corners
 # Setup is repaired at global route, on its parasitics, ahead of that stage's
 # own hold repair.

@@ -79,10 +79,14 @@ $(RUN_DIR)/place.odb: $(RUN_DIR)/place.hash
 
 # clock trees, SRAM clock pins and hold repair
 $(RUN_DIR)/cts.hash: $(RUN_DIR)/place.odb FORCE
-	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/cts.tcl $(SDC_FUNC),$(THREADS))
+	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/cts.tcl flow/scan/order.tcl $(SDC_FUNC),$(THREADS))
 
 $(RUN_DIR)/cts.odb: $(RUN_DIR)/cts.hash
 	$(OPENROAD) -log $(LOG)/cts.log flow/cts.tcl
+
+# scan chains as the clock tree stage reordered them
+$(RUN_DIR)/scan_chains_cts.txt: $(RUN_DIR)/cts.odb
+	test -s $@
 
 # global route, with repair on its parasitics
 $(RUN_DIR)/groute.hash: $(RUN_DIR)/cts.odb FORCE

@@ -5,7 +5,7 @@ FINAL_ODB ?= $(RUN_DIR)/final.odb
 FINAL_V ?= $(RUN_DIR)/final.v
 FINAL_GDS ?= $(RUN_DIR)/final.gds
 FLOORPLAN_ODB ?= $(RUN_DIR)/floorplan.odb
-SCAN_CHAINS ?= $(RUN_DIR)/scan_chains.txt
+SCAN_CHAINS ?= $(RUN_DIR)/scan_chains_cts.txt
 
 OWN_CHECKS := utilization vt-mix clocks-ss clocks-ff floorplan no-256x256 shift
 
