@@ -105,27 +105,20 @@ dict for {chain flops} $chains {
   # the net that reaches the first scan input from scan_in, buffers kept
   set start_net [[[lindex $flops 0] findITerm SI] getNet]
 
-  # the pin that takes the last flop's QN towards scan_out
-  set out [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
-  if {$out eq "NULL"} {
-    error "scan order: no port scan_out\[$chain\]"
+  # The last flop stays last, so the path from it to scan_out is not
+  # touched: that path can share a net with functional loads (the output
+  # buffering of scan_out[6] drives a functional buffer), and moving it would
+  # change the function.
+  set last [lindex $flops end]
+  if {[string match *first_stage* [$last getName]]} {
+    error "scan order: chain $chain ends on a synchronizer's first stage"
   }
-  set old_last_net [[[lindex $flops end] findITerm QN] getNet]
-  set out_pin $out
-  set net [$out getNet]
-  while {$net ne $old_last_net} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [set input [buffer_input [$driver getInst]]] eq ""} {
-      error "scan order: scan_out\[$chain\] is not reached from [[lindex $flops end] getName] through buffers"
-    }
-    set out_pin [[$driver getInst] findITerm A]
-    set net $input
-  }
+  set last_net [[$last findITerm QN] getNet]
 
   # flops grouped by clock net; groups binned from the latest mean arrival,
   # each bin swept along x by group centroid, turning at each bin
   set groups {}
-  foreach flop $flops {
+  foreach flop [lrange $flops 0 end-1] {
     dict lappend groups [[[$flop findITerm CLK] getNet] getName] \
       [list $flop [scan_min_arrival $flop] [lindex [$flop getLocation] 0]]
   }
@@ -151,19 +144,7 @@ dict for {chain flops} $chains {
     set direction [expr {$direction eq "increasing" ? "decreasing" : "increasing"}]
   }
 
-  # a synchronizer's first stage must not drive scan_out
-  if {[string match *first_stage* [[lindex $order end] getName]]} {
-    for {set i [expr {[llength $order] - 2}]} {$i >= 0} {incr i -1} {
-      if {![string match *first_stage* [[lindex $order $i] getName]]} {
-        set moved [lindex $order $i]
-        set order [linsert [lreplace $order $i $i] end $moved]
-        break
-      }
-    }
-  }
-  if {[string match *first_stage* [[lindex $order end] getName]]} {
-    error "scan order: chain $chain can only end on a synchronizer"
-  }
+  lappend order $last
 
   # rewire
   set previous $start_net
@@ -184,10 +165,8 @@ dict for {chain flops} $chains {
     puts $new_listing "$chain [dict get $chain_domain $chain] $position [$flop getName]"
     incr position
   }
-  if {$previous ne $old_last_net} {
-    $out_pin disconnect
-    $out_pin connect $previous
-    lappend touched $old_last_net
+  if {$previous ne $last_net} {
+    error "scan order: chain $chain does not end on [$last getName]"
   }
   puts $order_report [format "chain %d: %d flops on %d clock nets, %d bins of %.1f ps, %.0f um of scan wire before, %.0f um after" \
     $chain [llength $order] [dict size $groups] [dict size $bins] $scan_order_bin [scan_length $flops] [scan_length $order]]
