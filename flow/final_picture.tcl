@@ -1,4 +1,6 @@
-read_db $::env(RUN_DIR)/final.odb
+# the stage's database, final unless PICTURE_STAGE names another
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "final"}]
+read_db $::env(RUN_DIR)/$stage.odb
 
 # cells, macros and signal routing, without the supply straps that would cover them
 gui::set_display_controls "Layers/*" visible true
@@ -12,5 +14,5 @@ gui::set_display_controls "Misc/Instances/*" visible false
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
-  -resolution 0.1 $::env(RUN_DIR)/final_full.png
+  -resolution 0.1 $::env(RUN_DIR)/${stage}_full.png
 exit

@@ -6,7 +6,7 @@ SDC_VIEWS := $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
 .PHONY: gds views final-picture congestion-picture
 
 # the stamp is kept, or make would take it for an intermediate file
-.PRECIOUS: $(RUN_DIR)/gds_%.hash
+.PRECIOUS: $(RUN_DIR)/gds_%.hash $(RUN_DIR)/picture_%.hash
 
 # gds, of the ECO's database or, as route.gds, of the routed one before it
 $(RUN_DIR)/gds_%.hash: $(RUN_DIR)/%.odb FORCE
@@ -35,14 +35,14 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(SDC_SHIFT)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# layout picture
-$(RUN_DIR)/final_picture.hash: $(RUN_DIR)/final.odb FORCE
+# layout picture of a stage's database, final.png of the ECO's
+$(RUN_DIR)/picture_%.hash: $(RUN_DIR)/%.odb FORCE
 	$(call stamp,$< flow/final_picture.tcl,)
 
-$(RUN_DIR)/final.png: $(RUN_DIR)/final_picture.hash
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -log $(LOG)/final_picture.log flow/final_picture.tcl
-	convert $(RUN_DIR)/final_full.png -resize 1000x -colors 16 $@
-	rm $(RUN_DIR)/final_full.png
+$(RUN_DIR)/%.png: $(RUN_DIR)/picture_%.hash
+	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -log $(LOG)/picture_$*.log flow/final_picture.tcl
+	convert $(RUN_DIR)/$*_full.png -resize 1000x -colors 16 $@
+	rm $(RUN_DIR)/$*_full.png
 
 # congestion map of the global route
 $(RUN_DIR)/congestion_picture.hash: $(RUN_DIR)/groute.odb FORCE
