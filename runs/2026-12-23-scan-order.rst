@@ -90,4 +90,12 @@ which placement's repair put on the output of the scan_out buffer, so moving
 that buffer's input moved a functional load off the queue entry that ends
 chain 6. The reorder now keeps each chain's last flop last and leaves the
 path to scan_out untouched; the figures above are of that version (22:00 run
-of the stage; 9,295 buffers for the first version).
+of the stage; 9,295 buffers for the first version). On its database:
+
+.. code-block:: text
+
+   $ signoff run signoff/rcg.toml -j 4 -D stage=cts --only equiv,structure,gatesim,rtl
+   PASS  structure    7 of 7 items passed, 75 s
+   PASS  equiv        6 of 6 items passed, 112 s
+   PASS  gatesim      22 of 22 items passed, 1148 s
+   PASS  rtl          7 of 7 items passed, 1818 s
