@@ -2,7 +2,7 @@ Global route after the scan reorder
 ===================================
 
 `make route THREADS=8` from a9f0dc7 rebuilt the design from synthesis
-(4 min), floorplan and power grid (4 min), global placement with scan stitching
+(4 min, 133,591 cells at LANES = 8, synth_stat.txt), floorplan and power grid (4 min), global placement with scan stitching
 (3 min), placement with timing repair (9 min) and the clock tree with the scan
 reorder (10 min; runs, scan order by clock arrival), and its global route stage
 ran from 22:00 to 22:55. Figures are the flow's, over both corners, on global

@@ -99,3 +99,10 @@ of the stage; 9,295 buffers for the first version). On its database:
    PASS  equiv        6 of 6 items passed, 112 s
    PASS  gatesim      22 of 22 items passed, 1148 s
    PASS  rtl          7 of 7 items passed, 1818 s
+
+and the shift simulation on a netlist of it (flow/netlist.tcl) with the new
+listing:
+
+.. code-block:: text
+
+   SHIFT PASS: 2263 cycles, 2159 bits compared, chains 1919 1919 2198 2199 2198 2199 2199 1114

@@ -121,3 +121,33 @@ and fill. A record of each run that decided something is beside this file.
      - not routed
      - 159,679
      - not measured
+   * - 2026-12-23 scan order by clock arrival (rebuild from synthesis)
+     - a9f0dc7
+     - clock tree with the scan reorder and hold repair
+     - not measured at the tree
+     - not measured at the tree
+     - +10.0 ps after 9,298 buffers (17,312 and -88.4 ps without the reorder)
+     - not routed
+     - not routed
+     - not measured
+     - not measured
+   * - 2026-12-23 global route after the scan reorder
+     - a9f0dc7
+     - global route with setup and hold repair
+     - -53.9 (-263.1 before repair)
+     - -9.6 (-75.7 before repair)
+     - +10.0 ps after 767 more buffers, 10,065 in all
+     - 0 (GRT, 26.45% usage)
+     - not routed
+     - 150,293
+     - not measured
+   * - 2026-12-23 detailed route bound
+     - 4ceb8fe
+     - detailed route, stopped in its second iteration
+     - as global route
+     - as global route
+     - as global route
+     - 0 (GRT, 26.45% usage)
+     - 38,945 after the first iteration
+     - 150,293
+     - not measured

@@ -11,30 +11,47 @@ level on ASAP7, timed at 943 ps on core_clk.
 ![Placed layout, run 2026-12-22 fourth placement](doc/layout.png)
 
 The design is not signed off. It has been synthesized, placed with timing
-repair, and taken through the clock tree and global route with setup and hold
-repair. Two detailed routes were stopped in their second iteration; their
-first iterations left 45,620 and then 37,530 violations. The detailed route
-stage now stops after its first iteration. GDS and the full sign-off run have not
-been reached. Open items are listed in `signoff/pending`.
+repair and scan stitching, taken through the clock tree (with the scan chains
+reordered by clock arrival) and global routing with setup and hold repair,
+and detailed routing has been run to the end of its first iteration, which
+leaves 38,945 violations. No routed database has yet been written through
+GDS, and the full sign-off run has not been reached. Open items are listed in
+`signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at 60305ad, the last commit that changed `rtl/`. At
+freeze, synthesis at LANES = 8 gives 133,591 cells: 16,505.9 um2 of standard
+cells and 11,235.8 um2 in the eight 256x128 SRAMs (16.72 x 84.00 um each).
+At 50% starting utilization, with 196.5 um2 of taps, the core is
+403.488 x 138.240 um and the die, with its 2.16 um margin, 407.808 x 142.560
+um (58,137 um2) (`flow/checks/utilization.tcl` on the floorplan of the
+2026-12-23 rebuild: 50.09%). Coverage is at the bar (99.8% of lines and of
+branches) and runs in CI. The setup misses of the runs so far are on the
+registers that take SRAM read data and on the resampler's port and lane
+registers, each one register stage from an SRAM or one multiply, all met at
+placement with ideal clocks; they come from clock arrival and wire, which the
+physical flow owns. A later RTL change needs a reason from a report, a review
+or a failing test.
 
 ## Targets and results
 
 | Target (requirements) | Result | Run |
 |---|---|---|
-| core_clk 943 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS -52.6 ps, TNS -9.6 ns at global route after its setup repair (flow's estimate; -157.6 ps, -42.8 ns before it); 0.0 ps at placement with ideal clocks | runs: setup repair at global route |
-| cfg_clk 1,886 ps, rdr_clk 2,500 ps | met at placement | runs: clock tree |
-| hold 8 ps at FF | +10.0 ps at global route after 19,562 hold buffers (flow's estimate over both corners) | runs: setup repair at global route |
-| cfg_clk balanced to core_clk | port registers 11.8 ps apart at SS, 7.5 ps at FF (bar 20 ps), placement parasitics | `flow/checks/clock_balance.tcl` on the clock tree database of 8f4b3f4 |
+| core_clk 943 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS -53.9 ps, TNS -9.6 ns at global route after its setup repair, 392 endpoints (flow's estimate; -263.1 ps, -75.7 ns before it); not timed on extracted parasitics | runs: global route after the scan reorder |
+| cfg_clk 1,886 ps, rdr_clk 2,500 ps | met at placement; cfg_clk +150.8 ps at global route (placement parasitics) | runs: clock tree; the same global route |
+| hold 8 ps at FF | +10.0 ps at global route after 10,065 hold buffers (flow's estimate over both corners); 5,228 of the tree stage's 9,298 are ahead of SRAM inputs | runs: scan order by clock arrival, global route after the scan reorder |
+| cfg_clk balanced to core_clk | port registers 10.8 ps apart at SS, 8.2 ps at FF (bar 20 ps), placement parasitics | `flow/checks/clock_balance.tcl` on the global route database of a9f0dc7 |
 | crop interval 4,096 / LANES cycles | 512 cycles at LANES = 8 | bench `workload` |
 | read-to-beat at most 8 cycles | 6 | same |
 | projection within 0.25 pixel of floating point | 0.0848 pixel worst | `python3 model/wordlength.py` |
-| about 50,000 placed cells | 134,699 placed before the tree, 159,679 with it and its hold buffers (129,766 synthesized at LANES = 8) | fourth placement, setup repair at global route |
-| outline 3:1, 50% starting utilization | 401.76 x 136.08 um core, 50.1% at floorplan (cells, taps and SRAMs over the core) | `flow/checks/utilization.tcl` |
-| SLVT at most 25% of cells | 2.7% (4,358 of 159,679 cells) | `flow/checks/vt_mix.tcl` on the global route database of 8f4b3f4 |
-| no 256x256 instance in netlist or GDS | synthesized, placed and tree netlists clean; no final GDS yet | `flow/checks/no_256x256.sh` |
+| about 50,000 placed cells | 150,293 at global route, with 10,065 hold buffers (133,591 synthesized at LANES = 8) | runs: global route after the scan reorder |
+| outline 3:1, 50% starting utilization | 403.488 x 138.240 um core, 50.09% at floorplan (cells, taps and SRAMs over the core) | `flow/checks/utilization.tcl` on the 2026-12-23 rebuild |
+| SLVT at most 25% of cells | 2.8% of 150,293 cells | `flow/checks/vt_mix.tcl` on the global route database of a9f0dc7 |
+| no 256x256 instance in netlist or GDS | synthesized, placed and tree netlists clean; no GDS yet | `flow/checks/no_256x256.sh` |
 | static IR drop at most 3% per rail | not run | |
-| full scan in 8 chains | 8 chains, 1,114 to 2,199 flops; shift simulation passes on the placed netlist | `flow/scan/shift_sim.sh` |
-| signals on M1 to M7 | global route on M2 to M7, no overflow (26.0% usage); detailed route stopped in its second iteration, 37,530 violations after the first | runs: routing resources |
+| full scan in 8 chains | 8 chains, 1,114 to 2,199 flops, reordered by clock arrival at the tree; shift simulation passes on the tree netlist | `flow/scan/shift_sim.sh`; runs: scan order by clock arrival |
+| signals on M1 to M7 | global route on M2 to M7, no overflow (26.45% usage); detailed route's first iteration leaves 38,945 violations, most on M2 and M3 | runs: detailed route bound |
 | coverage 90% of lines and branches | 99.8% of lines, 99.8% of branches | `signoff run --only coverage` |
 
 ## Layout of the repository
@@ -73,4 +90,5 @@ global routing, `make route` and `make final` through detailed routing and the
 ECO on the routed database. `make signoff` builds the GDS, the hand-off views
 and the layout picture, runs the full sign-off and then the project's own
 checks (`make own-checks`), each of which `make own-checks-fail` shows failing
-on a bad input. `build/` should be a link to a cache folder.
+on a bad input; `make signoff STAGE=route` judges the routed database before
+its ECO. `make build/rcg/STAGE.png` draws any stage's database. `build/` should be a link to a cache folder.
