@@ -93,7 +93,12 @@ First round
      - minor
      - The macros are clocked slightly earlier than the flip-flops that drive
        them.
-     - clock tree run: hold buffers on macro inputs
+     - clock tree run: hold buffers on macro inputs. Not yet met: at the tree
+       stage of a9f0dc7 (cts_sram_clocks.txt) every SRAM is clocked after the
+       mean of its input registers, banks 0 and 1 by 30 to 41 ps and banks 2
+       and 3 by 122 to 145 ps, and 5,228 hold buffers sit ahead of SRAM
+       inputs, about 400 for each bank 0 or 1 SRAM and 900 for each bank 2 or
+       3 SRAM (runs, scan order by clock arrival; open item tree_hold)
    * - R11
      - The chip grid's drop adds to the block's 3%.
      - serious as reported
