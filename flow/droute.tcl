@@ -1,4 +1,6 @@
 source flow/tree.tcl
+# the timing repair's SLVT cells take SLVT fill (DPL-0050 with LVT fill alone)
+set fill_cells_slvt {FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 load_tree_stage $run/groute.odb
 read_tree_constraints
 
@@ -27,8 +29,12 @@ puts $report "$open nets without wires"
 close $report
 puts "droute: $open nets without wires"
 
-# fill every row, taps kept
-filler_placement $fill_cells
+# The routed database is kept before fill, so a failure after the router
+# costs no routing.
+write_db $run/route_unfilled.odb
+
+# fill every row, taps kept; SLVT cells need fill of their own implant
+filler_placement [concat $fill_cells $fill_cells_slvt]
 check_placement -verbose
 connect_supplies
 

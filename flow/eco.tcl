@@ -1,4 +1,6 @@
 source flow/tree.tcl
+# the timing repair's SLVT cells take SLVT fill (DPL-0050 with LVT fill alone)
+set fill_cells_slvt {FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 load_tree_stage $run/route.odb
 read_tree_constraints
 set block [ord::get_db_block]
@@ -91,7 +93,7 @@ if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 
-filler_placement $fill_cells
+filler_placement [concat $fill_cells $fill_cells_slvt]
 check_placement -verbose
 connect_supplies
 write_db $run/final.odb

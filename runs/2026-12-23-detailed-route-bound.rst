@@ -38,3 +38,18 @@ third less time on 9,386 fewer cells and left about as many violations. Most
 are on M2 (eolKeepOut 9,963, Recheck 4,977, Short 1,827) and M3, the layers
 of pin access and the first turns, which the congestion map shows near full in
 the west front end and the band north of the SRAMs (doc/congestion.png).
+
+The stage was run again with the bound at 0 (d68c0d3). It stopped after the
+first iteration, at the same 38,945 violations in 1 h 8 min, and found no
+net without wires:
+
+.. code-block:: text
+
+   droute: 0 nets without wires
+   [ERROR DPL-0050] No fillers found for SLVTN.
+
+Fill then failed, because the fill list held only LVT fillers and the timing
+repair had placed SLVT cells, and the stage wrote no database. The stage now
+writes route_unfilled.odb before fill and fills with the SLVT fillers too;
+that fill, run alone on the global route database, placed 758,153 fillers
+and passed check_placement. The routed stage itself has not been run again.
