@@ -10,8 +10,10 @@ export SCAN_HOOK ?= $(wildcard flow/scan/stitch.tcl)
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
-# detailed routing runs alone, so it gets more threads
-export ROUTE_THREADS ?= 10
+# Detailed routing runs alone, so it gets more threads. Its memory grows with
+# the routed result more than with the thread count (42.6 GB peak at 10
+# threads, four lanes; runs, four-lane rebuild), which leaves room for 12.
+export ROUTE_THREADS ?= 12
 OPENROAD_ROUTE := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 LOG = $(RUN_DIR)/logs
 FLOW_TCL := flow/config.tcl flow/settings.tcl flow/setup.tcl
