@@ -4,10 +4,66 @@ set fill_cells_slvt {FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 load_tree_stage $run/groute.odb
 read_tree_constraints
 
-# The router runs its own iterations until no violation is left. Reports are
-# written every fifth iteration so that a run which stops converging can be
-# read before it is stopped.
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# The router's own schedule rips up every net again in its second and third
+# iterations, which took two hours each here (runs, four-lane rebuild). After
+# the first iteration the steps below rip up only the nets at violations, in
+# windows shifted from step to step, and raise the costs when a step gains
+# less than a twentieth.
+set shape 8
+set marker 32
+set violation_mode 0
+set every_net_mode 1
+set near_mode 2
+
+# size offset maze_passes drc_cost marker_cost fixed_cost marker_decay mode follow_guide
+set initial [list 7 0 3 $shape 0 $shape 0.95 $every_net_mode 1]
+set targeted [list \
+  [list 5 -5 3 $shape $shape $shape 0.95 $violation_mode 1] \
+  [list 5 -2 4 $shape $shape $shape 0.95 $violation_mode 1] \
+  [list 5 -3 6 $shape $shape [expr {2 * $shape}] 0.95 $violation_mode 0]]
+set offsets {-4 -1 -6 -2 0 -3 -5}
+set max_steps 64
+
+detailed_route -single_step_dr -verbose 1
+set steps [open $reports/route_steps.txt w]
+set start [clock seconds]
+proc step {arguments} {
+  global steps start step
+  drt::step_dr {*}$arguments
+  set violations [detailed_route_num_drvs]
+  puts $steps [format "step %2d  %-40s  %6d violations  %4d min" $step $arguments $violations \
+    [expr {([clock seconds] - $start) / 60}]]
+  flush $steps
+  puts "droute: step $step ($arguments): $violations violations"
+  incr step
+  return $violations
+}
+
+set step 0
+set violations [step $initial]
+set escalation 1
+while {$violations > 0} {
+  if {$step > $max_steps} {
+    close $steps
+    error "detailed route not converged after $max_steps steps, $violations violations"
+  }
+  if {$step <= [llength $targeted]} {
+    set arguments [lindex $targeted [expr {$step - 1}]]
+  } else {
+    set offset [lindex $offsets [expr {$step % [llength $offsets]}]]
+    set mode [expr {$escalation > 1 && $step % 2 ? $near_mode : $violation_mode}]
+    set passes [expr {$escalation > 1 ? 16 : 8}]
+    set arguments [list 7 $offset $passes [expr {2 * $shape * $escalation}] [expr {$marker * $escalation}] \
+      [expr {4 * $shape * $escalation}] [expr {$escalation > 1 ? 0.99 : 0.95}] $mode 0]
+  }
+  set before $violations
+  set violations [step $arguments]
+  if {$step > [llength $targeted] + 1 && $violations > 19 * $before / 20 && $escalation < 8} {
+    set escalation [expr {2 * $escalation}]
+  }
+}
+drt::step_end
+close $steps
 
 # A net left open stays in the database for sign-off to find, and is listed.
 set report [open $reports/route_open.txt w]
