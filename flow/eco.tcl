@@ -53,8 +53,72 @@ global_route -start_incremental
 
 # clock balance on extracted parasitics
 # The tree stage balances cfg_clk on placement estimates, which put the long
-# core_clk trunk far later than extraction does (runs, first sign-off).
-balance_cfg_clock [port_registers] $reports/eco_balance.txt
+# core_clk trunk far later than extraction does (runs, first sign-off). With
+# both corners loaded the generated cfg_clk reads about 110 ps early at SS, so
+# the differences come from the own clock balance check, which loads one
+# corner a session, run on the routed database before this stage. Only the
+# delay of one buffer is measured here, as a change.
+proc check_difference {corner} {
+  set file [open $::reports/eco_balance_$corner.txt]
+  set text [read $file]
+  close $file
+  if {![regexp {core_clk less cfg_clk at the port registers: ([-+0-9.]+) ps} $text -> value]} {
+    error "eco_balance_$corner.txt holds no clock difference"
+  }
+  return $value
+}
+set slow [check_difference ss]
+set fast [check_difference ff]
+
+set registers [port_registers]
+lassign [clock_difference $registers] slow_before fast_before
+set box [lindex [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBoxes] 0]
+set dbu [$block getDbUnitsPerMicron]
+set ::cfg_delays_made [clock seconds]
+set location [list [expr {[$box xMax] / double($dbu) + 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+add_cfg_delay $location
+lassign [clock_difference $registers] slow_after fast_after
+bypass_buffer [cfg_port_delay]
+set slow_step [expr {$slow_before - $slow_after}]
+set fast_step [expr {$fast_before - $fast_after}]
+
+# buffers to add (or take out, below zero) at the cfg_clk port
+set chain 0
+set net [[$block findBTerm cfg_clk] getNet]
+while {1} {
+  set next ""
+  foreach iterm [$net getITerms] {
+    if {[string match cfg_clk_delay_* [[$iterm getInst] getName]] && [$iterm getIoType] eq "INPUT"} {
+      set next [$iterm getInst]
+    }
+  }
+  if {$next eq ""} {
+    break
+  }
+  incr chain
+  set net [[$next findITerm Y] getNet]
+}
+set best 0
+set best_error [expr {max(abs($slow), abs($fast))}]
+for {set count [expr {-$chain}]} {$count <= $balance_buffers_max} {incr count} {
+  set miss [expr {max(abs($slow - $count * $slow_step), abs($fast - $count * $fast_step))}]
+  if {$miss < $best_error} {
+    set best $count
+    set best_error $miss
+  }
+}
+set report [open $reports/eco_balance.txt w]
+puts $report [format "core_clk less cfg_clk, own check on the routed database: slow corner %+.1f ps, fast corner %+.1f ps" $slow $fast]
+puts $report [format "one buffer: %.1f ps slow, %.1f ps fast; %d buffers at the port" $slow_step $fast_step $chain]
+puts $report [format "%+d buffers, expected slow corner %+.1f ps, fast corner %+.1f ps" $best \
+  [expr {$slow - $best * $slow_step}] [expr {$fast - $best * $fast_step}]]
+close $report
+for {set count 0} {$count < $best} {incr count} {
+  add_cfg_delay $location
+}
+for {set count 0} {$count > $best} {incr count -1} {
+  bypass_buffer [cfg_port_delay]
+}
 
 allow_slvt
 repair_design
@@ -92,6 +156,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# the port net feeds another buffer once one is taken out of the chain
+set net [[$block findBTerm cfg_clk] getNet]
+dict set touched [$net getName] $net
 foreach net [dict values $touched] {
   if {[set wire [$net getWire]] ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -114,7 +181,3 @@ extract final
 report_slack $reports/eco_after.txt
 report_sram_clocks $reports/eco_sram_clocks.txt
 report_clock_latency -digits 1 > $reports/eco_latency.txt
-lassign [clock_difference [port_registers]] slow fast
-set report [open $reports/eco_balance_after.txt w]
-puts $report [format "core_clk less cfg_clk at the port registers: slow corner %.1f ps, fast corner %.1f ps" $slow $fast]
-close $report

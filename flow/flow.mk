@@ -107,9 +107,16 @@ $(RUN_DIR)/route.odb: $(RUN_DIR)/route.hash
 
 # last repairs on extracted parasitics, as an ECO on the routed database
 $(RUN_DIR)/final.hash: $(RUN_DIR)/route.odb FORCE
-	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/route_settings.tcl flow/eco.tcl $(SDC_FUNC),$(ROUTE_THREADS))
+	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/route_settings.tcl flow/eco.tcl flow/checks/clock_balance.tcl $(SDC_FUNC),$(ROUTE_THREADS))
 
+# The clock balance check fails above 20 ps, which is what the ECO corrects,
+# so only its crash stops the stage here.
 $(RUN_DIR)/final.odb: $(RUN_DIR)/final.hash
+	for corner in ss ff; do \
+	  CORNER=$$corner CHECK_DB=$(RUN_DIR)/route.odb $(OPENROAD) -log $(LOG)/eco_balance_$$corner.log \
+	    flow/checks/clock_balance.tcl > $(RUN_DIR)/reports/eco_balance_$$corner.txt; \
+	  test $$? -le 1 || exit 1; \
+	done
 	/usr/bin/time -v -o $(LOG)/eco.time $(OPENROAD_ROUTE) -log $(LOG)/eco.log flow/eco.tcl
 
 # placement reports and picture

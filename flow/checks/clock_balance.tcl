@@ -93,6 +93,7 @@ foreach clock {core_clk cfg_clk} {
 set difference [expr {abs($mean(core_clk) - $mean(cfg_clk))}]
 puts [format "difference of the means: %.1f ps at the port registers, %.1f ps over all registers" \
   $difference [expr {abs($tree_mean(core_clk) - $tree_mean(cfg_clk))}]]
+puts [format "core_clk less cfg_clk at the port registers: %+.1f ps" [expr {$mean(core_clk) - $mean(cfg_clk)}]]
 if {$difference > $max_difference} {
   puts [format "clock balance FAIL: core_clk and cfg_clk port registers are %.1f ps apart at %s, at most %.0f ps allowed" \
     $difference $corner $max_difference]
