@@ -5,7 +5,7 @@ module rcg_tb;
 
   // read latency bound, hand-over count and minimum reset lengths from the specification
   localparam int FETCH_LEAD = 64;
-  localparam int READ_LATENCY = FETCH_LEAD + 24;
+  localparam int READ_LATENCY = (906 + FETCH_LEAD) / 4;
   localparam int WRITE_HANDOVER_CYCLES = 7;
   localparam real CORE_RESET_NS = 7.6;
   localparam real CFG_RESET_NS = 3.8;
@@ -519,6 +519,8 @@ module rcg_tb;
   endtask
 
   // expected results written by the reference model
+  // case_lead replaces the case's FETCH value when it is not negative
+  int          case_lead = -1;
   logic [44:0] case_regs [4096];
   logic [64:0] case_dets [4096];
   logic [73:0] case_users [256];
@@ -559,7 +561,10 @@ module rcg_tb;
     foreach (case_regs[i]) begin
       if (case_regs[i][44])
         break;
-      reg_write(case_regs[i][43:32], case_regs[i][31:0]);
+      if (case_regs[i][43:32] == REG_FETCH && case_lead >= 0)
+        reg_write(REG_FETCH, 32'(case_lead));
+      else
+        reg_write(case_regs[i][43:32], case_regs[i][31:0]);
     end
     first = crops.size();
     total = 0;
@@ -665,10 +670,17 @@ module rcg_tb;
     longint      shortest;
     int          worst_regions;
     longint      last_beat;
+    int          latency;
     $display("covers R1 lanes and banking, R2 480-beat fetch and read latency, R3 read-to-beat");
     read_lanes();
 
-    u_mem.latency = READ_LATENCY;
+    // +latency and +lead move the run away from its defaults for latency measurements
+    latency = READ_LATENCY;
+    if ($value$plusargs("latency=%d", latency))
+      $display("read latency %0d cycles from +latency", latency);
+    if ($value$plusargs("lead=%d", case_lead))
+      $display("FETCH.lead %0d from +lead", case_lead);
+    u_mem.latency = latency;
     first = crops.size();
     beats_before = u_mem.beat_cycles.size();
     replay_case("workload");
@@ -694,7 +706,7 @@ module rcg_tb;
       end
     end
     $display("%0d regions of 480 beats among %0d crops, read latency %0d cycles", worst_regions,
-             crops.size() - first, READ_LATENCY);
+             crops.size() - first, latency);
     if (worst_regions == 0)
       fail("the workload holds no 480-beat region");
     $display("crop starts %0d to %0d cycles apart", shortest, longest);
@@ -717,6 +729,7 @@ module rcg_tb;
     end
     $display("most outstanding bursts %0d, beats held by m_axi_rready %0d", u_mem.max_outstanding,
              u_mem.held_beats);
+    $display("most beats due and not taken %0d", u_mem.max_waiting);
   endtask
 
   // crops owed by detections that a reset may have swallowed

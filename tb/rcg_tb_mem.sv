@@ -26,6 +26,7 @@ module rcg_tb_mem
   longint beat_cycles[$];
   int     max_outstanding;
   int     held_beats;
+  int     max_waiting;
   int     page_ends;
 
   typedef struct {
@@ -132,6 +133,17 @@ module rcg_tb_mem
       end
       if (rvalid && !rready)
         held_beats++;
+
+      // beats the interconnect would hold, those of due bursts less the ones taken
+      begin
+        int waiting;
+        waiting = -index;
+        foreach (bursts[i])
+          if (bursts[i].due <= cycle)
+            waiting += bursts[i].length;
+        if (waiting > max_waiting)
+          max_waiting = waiting;
+      end
       if (!rvalid || rready) begin
         beat_index <= index;
         rvalid <= 1'b0;
