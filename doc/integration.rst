@@ -40,8 +40,42 @@ reset at both ends: ``core_rst_n`` with the AXI4 interconnect port and the crop
 receiver, ``cfg_rst_n`` with the AXI4-Lite master, ``rdr_rst_n`` with the radar
 processor's output. Outstanding AXI4 reads are forgotten by a core_rst_n, so the
 interconnect port must be reset with the block. A crop that a core_rst_n cuts
-short is recognized by the receiver from the start bit of the next crop. The
-minimum length of each reset is given in the specification.
+short is recognized by the receiver from the start bit of the next crop.
+
+Each reset may be asserted alone or with the others. It is asserted
+asynchronously and released on the second edge of its own clock after the
+port releases, and no port accepts a transfer while the logic behind it is in
+reset. The minimum lengths and the effect of each reset alone are those of
+the specification (Radar-to-camera crop generator, section Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect when asserted alone
+   * - ``core_rst_n``
+     - 8 core_clk cycles (7.54 ns)
+     - The datapath, fetch, tile buffers, resampler, counters and sticky status
+       bits are cleared. Outstanding AXI4 reads are forgotten and a crop in
+       progress is cut. The ingress FIFO stops both sides and clears both
+       pointers. The register file keeps its contents.
+   * - ``cfg_rst_n``
+     - 2 cfg_clk cycles (3.77 ns)
+     - The register file and ``irq`` are cleared, and the core drops the
+       pairs, boxes and crop requests that it holds. The crop that fetch has
+       started finishes with the base and stride that it copied. The enable
+       bits return to 0, so the core stays idle until it is configured again.
+   * - ``rdr_rst_n``
+     - 2 rdr_clk cycles (5.0 ns)
+     - The write side of the ingress FIFO stops. Both pointers are cleared once
+       both sides have stopped, and ``det_ready`` returns after the cleared
+       pointers have crossed.
+
+When all three are asserted together, every domain starts from its reset
+state, and ``det_ready`` rises once both FIFO sides are out of reset and the
+pointers have crossed. The testbench drives each reset for its minimum length,
+rounded up to 7.6, 3.8 and 5.0 ns.
 
 Interfaces
 ----------
@@ -52,14 +86,30 @@ floorplan script places their pins in the order of ``flow/pins/south.txt`` and
 AXI4 read master connects to a NoC port across the die; its budget of 520 ps in
 and out leaves 393 ps inside the block.
 
-The crop interval of 512 cycles holds for every source region of up to 4,096
-pixels while the read latency, from the AR handshake to the first beat, stays
-within FETCH.lead + 28 cycles (92 cycles at the reset value of 64) and within
-about 129 cycles overall, the limit that 32 outstanding bursts set. Fetch
-issues the next region's reads before its buffer is free and holds early beats
-with ``m_axi_rready`` low, so the interconnect port must be able to hold up to
-288 beats (4,608 bytes) of read data without blocking other masters. The
-specification's fetch section derives these figures.
+At LANES = 4, the default, the crop interval of 1,024 cycles holds for every
+sequence of source regions of up to 4,096 pixels whose rows are one burst each
+while the read latency, from the AR handshake to the first beat, stays within
+(906 + FETCH.lead) / 4 cycles and within 251 cycles overall. That is 242
+cycles at the reset value of 64, and 251 cycles for any lead of 98 or more.
+The bound comes from the 32 outstanding bursts, which carry a region in four
+round trips of the latency plus 5 or 6 cycles. The testbench's workload run,
+at its default latency of 242 cycles, measures the interval of 1,024 cycles,
+and with ``+latency=243`` it measures 1,027.
+
+A row that crosses a 4 KB boundary takes two bursts and lowers the bound. The
+workload run on the sweep cases that the specification's fetch section
+describes kept the interval at the reset lead up to ``+latency=239`` for
+consecutive 480-beat regions of which five in twelve had three or four split
+rows, and up to ``+latency=127`` where every row was split. Regions of 128 rows
+with every row split were not measured. At LANES = 8 the interval of 512
+cycles needs the latency within FETCH.lead + 28 cycles (92 at the reset value)
+and within about 129 cycles overall.
+
+Fetch issues the next region's reads before its buffer is free and holds early
+beats with ``m_axi_rready`` low, so the interconnect port must be able to hold
+up to 288 beats (4,608 bytes) of read data without blocking other masters. The
+figure is set by the 32 outstanding bursts of up to 9 beats and is the same at
+both lane counts. The specification's fetch section derives these figures.
 
 Pin orders
 ----------

@@ -152,35 +152,146 @@ edge at which the burst's first beat can be taken. Let the resampler release
 a buffer at edge ``E`` and start reading the other one. The next crop's beats
 can be taken from ``E + 2``, and its 480 beats (34 by 120 at offset 15) end at
 ``E + 481`` at the earliest. Fetch hands it over at ``E + 484``, and the
-resampler takes it at ``E + 485``, against ``E + 512`` when the crop it is
-reading ends, which leaves 27 cycles. The first request of the crop is taken at ``E - lead + 1``,
-so its data is waiting at ``E + 2`` when ``D <= lead + 1``, and the interval
-holds while ``D <= lead + 28``.
+resampler takes it at ``E + 485``. The crop that the resampler is reading ends
+at ``E + 1,024`` at LANES = 4 and at ``E + 512`` at LANES = 8, so the region's
+last beat may be taken as late as ``E + 1,020`` or ``E + 508``. The first
+request of the crop is taken at ``E - lead + 1``, so its data is waiting at
+``E + 2`` when ``D <= lead + 1``.
 
-The 32-burst limit bounds the latency independently, because the beats in
-flight must cover it: 32 bursts of 4 beats cover ``D`` up to about 129 cycles,
-and when every row is split into two 2-beat bursts, about 63.
+A burst credit is held from the AR request until the burst's last beat is
+taken. For a burst of ``B`` beats whose first beat is taken at edge ``F``, the
+last beat is taken at ``F + B - 1``, the credit is counted back at the next
+edge, and the burst that reuses it is taken at the AR port at ``F + B + 2``.
+Each credit therefore carries ``B`` beats every ``D + B + 2`` cycles. With one
+burst of 4 beats a row, the 32 credits carry 128 beats every ``D + 6`` cycles,
+so once ``D + 6`` exceeds 128 the region's 120 bursts arrive in four rounds,
+three of 128 beats and one of 96. The last beat then comes
+``3 (D + 6) + 95`` cycles after the first.
 
-.. list-table:: 480-beat region, one crop per 512 cycles
+At LANES = 8 the 480 beats must arrive almost without a gap. The 27 cycles
+between ``E + 485`` and ``E + 512`` let the interval hold while
+``D <= lead + 28``, and the beats in flight must cover the latency, which
+32 bursts of 4 beats do up to about 129 cycles, and 32 bursts of 2 beats,
+with every row split into two, up to about 63.
+
+At LANES = 4 the 539 cycles between ``E + 485`` and ``E + 1,024`` hold several
+rounds, so the 32-burst limit bounds the throughput rather than the start. When
+``D > lead + 1`` the first beat comes at ``E - lead + 1 + D``, and the interval
+holds while ``4 D <= 906 + lead``. When the data is waiting at ``E + 2``, it
+holds while ``3 D + 115 <= 1,020``, that is up to 301 cycles. A single
+480-beat region between smaller ones is therefore supported up to
+``min(301, (906 + lead) / 4)`` cycles, rounded down.
+
+When 480-beat regions follow each other, the previous region's last round
+still holds 24 credits when the next region's requests start. The next region's
+first 8 bursts take the free credits, and the rest follow the previous round
+by ``D + 6`` cycles. One region then occupies the read channel for
+``4 (D + 6) - 32`` cycles, which must not exceed 1,024, so ``D <= 258``. At the
+reset lead of 64 the start bound of 242 cycles is the lower of the two.
+
+Regions of 128 rows take 128 bursts, four whole rounds, so no credit is free
+early and consecutive regions hold only while ``4 (D + B + 2) <= 1,024``. With
+32 pixels at a nonzero offset, ``B`` is 3 and ``D <= 251``, the lowest bound of
+any region of up to 4,096 pixels whose rows are one burst each. For a single
+such region the start bound is ``(909 + lead) / 4``. The range for every
+region with one burst a row is therefore up to ``min(251, (906 + lead) / 4)``
+cycles, 242 at the reset lead and 251 from a lead of 98. A row that crosses a
+4 KB boundary is two bursts, and each split row adds a burst to the region,
+which lowers the bound further.
+
+.. list-table:: Regions of up to 4,096 pixels, one crop per 1,024 cycles (LANES = 4)
    :header-rows: 1
 
-   * - Rows
+   * - Regions
+     - Rows
      - FETCH.lead
-     - Latency D for which the interval holds
-   * - one burst each
+     - Derived range of D
+     - Largest D measured
+   * - one of 34 by 120, between smaller regions
+     - one burst each
      - 64 (reset value)
-     - 2 to 92
-   * - one burst each
+     - 2 to 242
+     - 242 (workload run)
+   * - one of 34 by 120, between smaller regions
+     - one burst each
+     - 200
+     - 2 to 276
+     - 276 (workload run, ``+lead=200``)
+   * - one of 34 by 120, between smaller regions
+     - one burst each
+     - 300 or more
+     - 2 to 301
+     - 301 (workload run, ``+lead=300`` and ``+lead=1023``)
+   * - consecutive, 34 by 120
+     - one burst each
+     - 64 (reset value)
+     - 2 to 242
+     - 242 (sweep case)
+   * - consecutive, 34 by 120
+     - one burst each
+     - 126 or more
+     - 2 to 258
+     - 258 (sweep case, ``+lead=300`` and ``+lead=1023``)
+   * - consecutive, 32 by 128 at a nonzero offset
+     - one burst each
+     - 64 (reset value)
+     - 2 to 243
+     - 243 (sweep case)
+   * - consecutive, 32 by 128 at a nonzero offset
+     - one burst each
      - 300
-     - 2 to 129
-   * - two bursts each
+     - 2 to 251
+     - 251 (sweep case)
+   * - consecutive, 34 by 120
+     - three or four split in five regions
+     - 64 (reset value)
+     -
+     - 239 (sweep case)
+   * - consecutive, 34 by 120
+     - three or four split in five regions
      - 300
-     - 2 to 63
+     -
+     - 254 (sweep case)
+   * - consecutive, 34 by 120
+     - two bursts each
+     - 64 (reset value)
+     -
+     - 127 (sweep case)
+   * - consecutive, 34 by 120
+     - two bursts each
+     - 300
+     -
+     - 132 (sweep case)
+
+At each measured latency the crop interval was 1,024 cycles, and at the next
+one it was longer, which fails the run. At the reset lead the workload
+run also passed at 20, 65 and 88 cycles and from 120 to 240 cycles in steps of
+20. Latencies below 20 were not run. The workload run is the testbench run of
+that name with ``+latency`` set to the latency and ``+lead``
+to the lead, on the workload case, whose one 480-beat region follows smaller
+ones. With ``+lead=64`` it measured 1,024 cycles at 242 and 1,027 at 243, with
+``+lead=200`` 1,024 at 276 and 1,027 at 277, and with ``+lead=300`` 1,024 at
+301 and 1,027 at 302. The sweep cases were the same run on cases that the
+reference model generated for the sweep and that are not kept in
+``tests/cases``. Sign-off does not repeat them. They hold camera 0 alone
+and are twelve consecutive 34 by 120 regions at offset 15 with one burst a
+row, twelve such regions of which five have three or four rows split at 4 KB,
+eight such regions with a stride of 4,096 and every row at byte 4,079 of its
+page, so that each row is two bursts of 2 beats, and twelve consecutive 32 by
+128 regions, for which class 1 was set to 0.5 by 2.0 m. The last case has no
+480-beat region, which the run reports as a failure, so only its interval was
+read. The two-burst rows are given as measured only,
+because at a lead of 300 the range is wider than the same accounting, with
+eight rounds of ``D + 4`` cycles, predicts. Regions of 128 rows with every row
+split were not measured.
 
 Beats that arrive before the release wait in the interconnect with
-``m_axi_rready`` low. At most 32 bursts can be waiting, so the port must hold
-up to 288 beats (4,608 bytes) in general and 128 beats (2,048 bytes) for the
-480-beat region.
+``m_axi_rready`` low. At most 32 bursts can be waiting at either lane count,
+because a credit returns only with a burst's last beat. The port must
+therefore hold up to 288 beats (4,608 bytes) in general and 128 beats
+(2,048 bytes) for the 480-beat region. In the workload run with ``+latency=20``
+and ``+lead`` set to 64, 300 and 1023, the memory model held at most 160 beats
+that were due and not yet taken.
 
 Busy
 ^^^^
@@ -198,8 +309,8 @@ responses, and a resampler model that reads each tile for 512 cycles. It
 checks every AR request against a reference list of rows and bursts, every
 region byte in the buffer model, the error bit, writes into a buffer held by
 the resampler, the burst count in flight, dropped requests, purge with the
-configuration cleared during it, and core_rst_n in mid-traffic. The latency
-range above was found by sweeping fixed latencies with the resampler accepting
+configuration cleared during it, and core_rst_n in mid-traffic. The
+eight-lane latency range above was found by sweeping fixed latencies with the resampler accepting
 the next tile while busy. Variants with the 4 KB split removed, with
 ``m_axi_rready`` ignoring ownership, or with the last-word path removed failed
 the testbench.
