@@ -47,6 +47,12 @@ cycle, and the run ends with ``BENCH FAIL``. A watchdog stops every run at
 200 us of simulated time. The bench reads the expected data of the reference
 model from ``tests/cases`` with ``$readmemh`` and writes no files.
 
+The workload run also takes ``+latency=CYCLES``, which sets the memory's read
+latency, and ``+lead=CYCLES``, which replaces the FETCH value of the workload
+case. Sign-off passes neither. They serve the latency measurements of the
+specification's fetch section. The run also prints the most beats that the
+memory model had due and not yet taken.
+
 Checks in every run
 -------------------
 
@@ -101,9 +107,11 @@ Runs
      - What it checks
    * - ``workload``
      - R1, R2, R3
-     - The workload case at a read latency of FETCH.lead + 24 = 88 cycles,
-       compared with the model crop by crop and beat by beat, with the
-       counters. Measures the crop interval, the lane count and read-to-beat.
+     - The workload case at a read latency of (905 + FETCH.lead) / 4 = 242
+       cycles at LANES = 4, the longest that the specification supports at the
+       reset lead, and of FETCH.lead + 24 = 88 cycles at LANES = 8, compared
+       with the model crop by crop and beat by beat, with the counters.
+       Measures the crop interval, the lane count and read-to-beat.
    * - ``boxes``
      - R1, R4
      - The boxes case against the model. Then, on a 4,096 x 256 camera whose

@@ -5,7 +5,8 @@ module rcg_tb;
 
   // read latency bound, hand-over count and minimum reset lengths from the specification
   localparam int FETCH_LEAD = 64;
-  localparam int READ_LATENCY = (906 + FETCH_LEAD) / 4;
+  localparam int READ_LATENCY = (905 + FETCH_LEAD) / 4;
+  localparam int READ_LATENCY_EIGHT_LANES = FETCH_LEAD + 24;
   localparam int WRITE_HANDOVER_CYCLES = 7;
   localparam real CORE_RESET_NS = 7.6;
   localparam real CFG_RESET_NS = 3.8;
@@ -675,7 +676,7 @@ module rcg_tb;
     read_lanes();
 
     // +latency and +lead move the run away from its defaults for latency measurements
-    latency = READ_LATENCY;
+    latency = lanes == 8 ? READ_LATENCY_EIGHT_LANES : READ_LATENCY;
     if ($value$plusargs("latency=%d", latency))
       $display("read latency %0d cycles from +latency", latency);
     if ($value$plusargs("lead=%d", case_lead))
