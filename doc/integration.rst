@@ -89,8 +89,8 @@ and out leaves 393 ps inside the block.
 At LANES = 4, the default, the crop interval of 1,024 cycles holds for every
 sequence of source regions of up to 4,096 pixels whose rows are one burst each
 while the read latency, from the AR handshake to the first beat, stays within
-(906 + FETCH.lead) / 4 cycles and within 251 cycles overall. That is 242
-cycles at the reset value of 64, and 251 cycles for any lead of 98 or more.
+(905 + FETCH.lead) / 4 cycles and within 251 cycles overall. That is 242
+cycles at the reset value of 64, and 251 cycles for any lead of 99 or more.
 The bound comes from the 32 outstanding bursts, which carry a region in four
 round trips of the latency plus 5 or 6 cycles. The testbench's workload run,
 at its default latency of 242 cycles, measures the interval of 1,024 cycles,
@@ -102,7 +102,7 @@ describes kept the interval at the reset lead up to ``+latency=239`` for
 consecutive 480-beat regions of which five in twelve had three or four split
 rows, and up to ``+latency=127`` where every row was split. Regions of 128 rows
 with every row split were not measured. At LANES = 8 the interval of 512
-cycles needs the latency within FETCH.lead + 28 cycles (92 at the reset value)
+cycles needs the latency within FETCH.lead + 27 cycles (91 at the reset value)
 and within about 129 cycles overall.
 
 Fetch issues the next region's reads before its buffer is free and holds early

@@ -152,11 +152,13 @@ edge at which the burst's first beat can be taken. Let the resampler release
 a buffer at edge ``E`` and start reading the other one. The next crop's beats
 can be taken from ``E + 2``, and its 480 beats (34 by 120 at offset 15) end at
 ``E + 481`` at the earliest. Fetch hands it over at ``E + 484``, and the
-resampler takes it at ``E + 485``. The crop that the resampler is reading ends
-at ``E + 1,024`` at LANES = 4 and at ``E + 512`` at LANES = 8, so the region's
-last beat may be taken as late as ``E + 1,020`` or ``E + 508``. The first
-request of the crop is taken at ``E - lead + 1``, so its data is waiting at
-``E + 2`` when ``D <= lead + 1``.
+resampler takes it at ``E + 485``. The crop that the resampler is reading
+releases its buffer at ``E + 1,024`` at LANES = 4 and at ``E + 512`` at
+LANES = 8. Because ``rel_valid`` is registered, the resampler takes the next
+tile one edge before that, so the tile handshake must come by ``E + 1,023`` or
+``E + 511``, and the region's last beat by ``E + 1,019`` or ``E + 507``. The
+first request of the crop is taken at ``E - lead + 1``, so its data is waiting
+at ``E + 2`` when ``D <= lead + 1``.
 
 A burst credit is held from the AR request until the burst's last beat is
 taken. For a burst of ``B`` beats whose first beat is taken at edge ``F``, the
@@ -168,19 +170,43 @@ so once ``D + 6`` exceeds 128 the region's 120 bursts arrive in four rounds,
 three of 128 beats and one of 96. The last beat then comes
 ``3 (D + 6) + 95`` cycles after the first.
 
-At LANES = 8 the 480 beats must arrive almost without a gap. The 27 cycles
-between ``E + 485`` and ``E + 512`` let the interval hold while
-``D <= lead + 28``, and the beats in flight must cover the latency, which
+At LANES = 8 the 480 beats must arrive almost without a gap. The 26 cycles
+between ``E + 485`` and ``E + 511`` let the interval hold while
+``D <= lead + 27``, and the beats in flight must cover the latency, which
 32 bursts of 4 beats do up to about 129 cycles, and 32 bursts of 2 beats,
-with every row split into two, up to about 63.
+with every row split into two, up to about 63. The workload run, built on a
+copy of ``rcg.sv`` with LANES = 8, kept 512 cycles up to ``+latency=91`` and
+gave 513 at 92, and with ``+lead=80`` it kept 512 up to 107 and gave 513 at
+108. The unit testbench found 92 at the reset lead, one cycle more, with its
+resampler model.
 
-At LANES = 4 the 539 cycles between ``E + 485`` and ``E + 1,024`` hold several
+.. list-table:: 480-beat region, one crop per 512 cycles (LANES = 8)
+   :header-rows: 1
+
+   * - Rows
+     - FETCH.lead
+     - Range of D in the unit testbench
+     - Largest D in the workload run
+   * - one burst each
+     - 64 (reset value)
+     - 2 to 92
+     - 91
+   * - one burst each
+     - 300
+     - 2 to 129
+     - 131 (``+lead=300``)
+   * - two bursts each
+     - 300
+     - 2 to 63
+     - not run
+
+At LANES = 4 the 538 cycles between ``E + 485`` and ``E + 1,023`` hold several
 rounds, so the 32-burst limit bounds the throughput rather than the start. When
 ``D > lead + 1`` the first beat comes at ``E - lead + 1 + D``, and the interval
-holds while ``4 D <= 906 + lead``. When the data is waiting at ``E + 2``, it
-holds while ``3 D + 115 <= 1,020``, that is up to 301 cycles. A single
+holds while ``4 D <= 905 + lead``. When the data is waiting at ``E + 2``, it
+holds while ``3 D + 115 <= 1,019``, that is up to 301 cycles. A single
 480-beat region between smaller ones is therefore supported up to
-``min(301, (906 + lead) / 4)`` cycles, rounded down.
+``min(301, (905 + lead) / 4)`` cycles, rounded down.
 
 When 480-beat regions follow each other, the previous region's last round
 still holds 24 credits when the next region's requests start. The next region's
@@ -193,9 +219,9 @@ Regions of 128 rows take 128 bursts, four whole rounds, so no credit is free
 early and consecutive regions hold only while ``4 (D + B + 2) <= 1,024``. With
 32 pixels at a nonzero offset, ``B`` is 3 and ``D <= 251``, the lowest bound of
 any region of up to 4,096 pixels whose rows are one burst each. For a single
-such region the start bound is ``(909 + lead) / 4``. The range for every
-region with one burst a row is therefore up to ``min(251, (906 + lead) / 4)``
-cycles, 242 at the reset lead and 251 from a lead of 98. A row that crosses a
+such region the start bound is ``(908 + lead) / 4``. The range for every
+region with one burst a row is therefore up to ``min(251, (905 + lead) / 4)``
+cycles, 242 at the reset lead and 251 from a lead of 99. A row that crosses a
 4 KB boundary is two bursts, and each split row adds a burst to the region,
 which lowers the bound further.
 
@@ -229,7 +255,7 @@ which lowers the bound further.
      - 242 (sweep case)
    * - consecutive, 34 by 120
      - one burst each
-     - 126 or more
+     - 127 or more
      - 2 to 258
      - 258 (sweep case, ``+lead=300`` and ``+lead=1023``)
    * - consecutive, 32 by 128 at a nonzero offset
@@ -264,14 +290,16 @@ which lowers the bound further.
      - 132 (sweep case)
 
 At each measured latency the crop interval was 1,024 cycles, and at the next
-one it was longer, which fails the run. At the reset lead the workload
-run also passed at 20, 65 and 88 cycles and from 120 to 240 cycles in steps of
-20. Latencies below 20 were not run. The workload run is the testbench run of
-that name with ``+latency`` set to the latency and ``+lead``
-to the lead, on the workload case, whose one 480-beat region follows smaller
-ones. With ``+lead=64`` it measured 1,024 cycles at 242 and 1,027 at 243, with
+one it was longer, which fails the run. At the reset lead the workload run
+also passed at 20, 65 and 88 cycles and from 120 to 240 cycles in steps of 20.
+Latencies below 20 were not run. The workload run is the testbench run of that
+name with ``+latency`` set to the latency and ``+lead`` to the lead, on the
+workload case, whose one 480-beat region follows smaller ones. With
+``+lead=64`` it measured 1,024 cycles at 242 and 1,027 at 243, with
 ``+lead=200`` 1,024 at 276 and 1,027 at 277, and with ``+lead=300`` 1,024 at
-301 and 1,027 at 302. The sweep cases were the same run on cases that the
+301 and 1,027 at 302. With ``+lead=66`` it measured 1,024 at 242 and 1,025 at
+243, and with ``+lead=202`` 1,025 at 277, which fixes the constant of the start
+bound at 905. The sweep cases were the same run on cases that the
 reference model generated for the sweep and that are not kept in
 ``tests/cases``. Sign-off does not repeat them. They hold camera 0 alone
 and are twelve consecutive 34 by 120 regions at offset 15 with one burst a
