@@ -318,7 +318,9 @@ The runs below were made with the sign-off command at LANES = 4. The bench
 check cannot override a parameter, so the twelve runs were also built on a
 copy of ``rcg.sv`` with LANES = 8 outside the sign-off command. All of them
 passed, with crop interval 512, read-to-beat 6 and projection interval
-3.001.
+3.001. The bench and coverage rows are from the bench with the workload run
+at 242 cycles. The mutant rows are from the bench before that, with the
+workload run at 88 cycles, and were not repeated, because no check changed.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +328,7 @@ passed, with crop interval 512, read-to-beat 6 and projection interval
    * - Check
      - Result
    * - bench
-     - all 12 runs pass, in 32 s together
+     - all 12 runs pass, in 39 s together
    * - coverage
      - 100% of lines (1,115) and of branches (416), one point excluded in
        ``rcg_fetch_realign``
