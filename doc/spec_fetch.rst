@@ -225,7 +225,7 @@ cycles, 242 at the reset lead and 251 from a lead of 99. A row that crosses a
 4 KB boundary is two bursts, and each split row adds a burst to the region,
 which lowers the bound further.
 
-.. list-table:: Regions of up to 4,096 pixels, one crop per 1,024 cycles (LANES = 4)
+.. list-table:: Regions up to 4,096 pixels, one crop per 1,024 cycles (LANES = 4)
    :header-rows: 1
 
    * - Regions
@@ -290,8 +290,8 @@ which lowers the bound further.
      - 132 (sweep case)
 
 At each measured latency the crop interval was 1,024 cycles, and at the next
-one it was longer, which fails the run. At the reset lead the workload run
-also passed at 20, 65 and 88 cycles and from 120 to 240 cycles in steps of 20.
+one it was longer, which fails the run. At the reset lead the workload run also
+passed at 20, 65 and 88 cycles and from 120 to 240 cycles in steps of 20.
 Latencies below 20 were not run. The workload run is the testbench run of that
 name with ``+latency`` set to the latency and ``+lead`` to the lead, on the
 workload case, whose one 480-beat region follows smaller ones. With
@@ -299,19 +299,18 @@ workload case, whose one 480-beat region follows smaller ones. With
 ``+lead=200`` 1,024 at 276 and 1,027 at 277, and with ``+lead=300`` 1,024 at
 301 and 1,027 at 302. With ``+lead=66`` it measured 1,024 at 242 and 1,025 at
 243, and with ``+lead=202`` 1,025 at 277, which fixes the constant of the start
-bound at 905. The sweep cases were the same run on cases that the
-reference model generated for the sweep and that are not kept in
-``tests/cases``. Sign-off does not repeat them. They hold camera 0 alone
-and are twelve consecutive 34 by 120 regions at offset 15 with one burst a
-row, twelve such regions of which five have three or four rows split at 4 KB,
-eight such regions with a stride of 4,096 and every row at byte 4,079 of its
-page, so that each row is two bursts of 2 beats, and twelve consecutive 32 by
-128 regions, for which class 1 was set to 0.5 by 2.0 m. The last case has no
-480-beat region, which the run reports as a failure, so only its interval was
-read. The two-burst rows are given as measured only,
-because at a lead of 300 the range is wider than the same accounting, with
-eight rounds of ``D + 4`` cycles, predicts. Regions of 128 rows with every row
-split were not measured.
+bound at 905. The sweep cases were the same run on cases that the reference
+model generated for the sweep and that are not kept in ``tests/cases``.
+Sign-off does not repeat them. They hold camera 0 alone and are twelve
+consecutive 34 by 120 regions at offset 15 with one burst a row, twelve such
+regions of which five have three or four rows split at 4 KB, eight such regions
+with a stride of 4,096 and every row at byte 4,079 of its page, so that each
+row is two bursts of 2 beats, and twelve consecutive 32 by 128 regions, for
+which class 1 was set to 0.5 by 2.0 m. The last case has no 480-beat region,
+which the run reports as a failure, so only its interval was read. The
+two-burst rows are given as measured only, because at a lead of 300 the range
+is wider than the same accounting, with eight rounds of ``D + 4`` cycles,
+predicts. Regions of 128 rows with every row split were not measured.
 
 Beats that arrive before the release wait in the interconnect with
 ``m_axi_rready`` low. At most 32 bursts can be waiting at either lane count,
@@ -333,12 +332,12 @@ Verification
 
 The unit testbench drives random requests against an AXI4 memory model with
 random latency (1 to 200 cycles), random ARREADY and RVALID gaps and error
-responses, and a resampler model that reads each tile for 512 cycles. It
-checks every AR request against a reference list of rows and bursts, every
-region byte in the buffer model, the error bit, writes into a buffer held by
-the resampler, the burst count in flight, dropped requests, purge with the
-configuration cleared during it, and core_rst_n in mid-traffic. The
-eight-lane latency range above was found by sweeping fixed latencies with the resampler accepting
-the next tile while busy. Variants with the 4 KB split removed, with
+responses, and a resampler model that reads each tile for 512 cycles. It checks
+every AR request against a reference list of rows and bursts, every region byte
+in the buffer model, the error bit, writes into a buffer held by the resampler,
+the burst count in flight, dropped requests, purge with the configuration
+cleared during it, and core_rst_n in mid-traffic. The eight-lane latency range
+above was found by sweeping fixed latencies with the resampler accepting the
+next tile while busy. Variants with the 4 KB split removed, with
 ``m_axi_rready`` ignoring ownership, or with the last-word path removed failed
 the testbench.
