@@ -149,16 +149,17 @@ Read latency and the crop interval
 
 Read latency ``D`` is counted from the edge of an AR handshake to the first
 edge at which the burst's first beat can be taken. Let the resampler release
-a buffer at edge ``E`` and start reading the other one. The next crop's beats
-can be taken from ``E + 2``, and its 480 beats (34 by 120 at offset 15) end at
-``E + 481`` at the earliest. Fetch hands it over at ``E + 484``, and the
-resampler takes it at ``E + 485``. The crop that the resampler is reading
-releases its buffer at ``E + 1,024`` at LANES = 4 and at ``E + 512`` at
-LANES = 8. Because ``rel_valid`` is registered, the resampler takes the next
-tile one edge before that, so the tile handshake must come by ``E + 1,023`` or
-``E + 511``, and the region's last beat by ``E + 1,019`` or ``E + 507``. The
-first request of the crop is taken at ``E - lead + 1``, so its data is waiting
-at ``E + 2`` when ``D <= lead + 1``.
+a buffer at edge ``E``, the edge that ends the cycle of ``rel_valid``, and
+start reading the other one. The next crop's beats can be taken from
+``E + 1``, and its 480 beats (34 by 120 at offset 15) end at ``E + 480`` at the
+earliest. The tile handshake can follow four edges after the last beat, at
+``E + 484``. The crop that the resampler is reading releases its buffer at
+``E + 1,024`` at LANES = 4 and at ``E + 512`` at LANES = 8. Because
+``rel_valid`` is registered, the resampler takes the next tile one edge before
+that, so the tile handshake must come by ``E + 1,023`` or ``E + 511``, and the
+region's last beat by ``E + 1,019`` or ``E + 507``. The first request of the
+crop is taken at ``E - lead + 1``, so its data is waiting at ``E + 1`` when
+``D <= lead``.
 
 A burst credit is held from the AR request until the burst's last beat is
 taken. For a burst of ``B`` beats whose first beat is taken at edge ``F``, the
@@ -170,15 +171,16 @@ so once ``D + 6`` exceeds 128 the region's 120 bursts arrive in four rounds,
 three of 128 beats and one of 96. The last beat then comes
 ``3 (D + 6) + 95`` cycles after the first.
 
-At LANES = 8 the 480 beats must arrive almost without a gap. The 26 cycles
-between ``E + 485`` and ``E + 511`` let the interval hold while
-``D <= lead + 27``, and the beats in flight must cover the latency, which
-32 bursts of 4 beats do up to about 129 cycles, and 32 bursts of 2 beats,
-with every row split into two, up to about 63. The workload run, built on a
-copy of ``rcg.sv`` with LANES = 8, kept 512 cycles up to ``+latency=91`` and
-gave 513 at 92, and with ``+lead=80`` it kept 512 up to 107 and gave 513 at
-108. The unit testbench found 92 at the reset lead, one cycle more, with its
-resampler model.
+At LANES = 8 the 480 beats must arrive almost without a gap. The 27 cycles
+between ``E + 484`` and ``E + 511`` let the interval hold while
+``D <= lead + 27``. The beats in flight must also cover the latency. With the
+data waiting, the last beat comes at ``E + 3 (D + 6) + 96``, so 32 bursts of 4
+beats cover up to 131 cycles, and 32 bursts of 2 beats, with every row split
+into two, about 63. The workload run, built on a copy of ``rcg.sv`` with
+LANES = 8, kept 512 cycles up to ``+latency=91`` and gave 513 at 92, with
+``+lead=80`` it kept 512 up to 107 and gave 513 at 108, and with ``+lead=300``
+it kept 512 up to 131 and gave 515 at 132. The unit testbench, with its
+resampler model, found 92 and 129 instead.
 
 .. list-table:: 480-beat region, one crop per 512 cycles (LANES = 8)
    :header-rows: 1
@@ -200,11 +202,11 @@ resampler model.
      - 2 to 63
      - not run
 
-At LANES = 4 the 538 cycles between ``E + 485`` and ``E + 1,023`` hold several
+At LANES = 4 the 539 cycles between ``E + 484`` and ``E + 1,023`` hold several
 rounds, so the 32-burst limit bounds the throughput rather than the start. When
-``D > lead + 1`` the first beat comes at ``E - lead + 1 + D``, and the interval
-holds while ``4 D <= 905 + lead``. When the data is waiting at ``E + 2``, it
-holds while ``3 D + 115 <= 1,019``, that is up to 301 cycles. A single
+``D > lead`` the first beat comes at ``E - lead + 1 + D``, and the interval
+holds while ``4 D <= 905 + lead``. When the data is waiting at ``E + 1``, it
+holds while ``3 D + 114 <= 1,019``, that is up to 301 cycles. A single
 480-beat region between smaller ones is therefore supported up to
 ``min(301, (905 + lead) / 4)`` cycles, rounded down.
 
