@@ -328,7 +328,7 @@ workload run at 88 cycles, and were not repeated, because no check changed.
    * - Check
      - Result
    * - bench
-     - all 12 runs pass, in 39 s together
+     - all 12 runs pass, in 33 to 43 s together as the machine load varies
    * - coverage
      - 100% of lines (1,115) and of branches (416), one point excluded in
        ``rcg_fetch_realign``
