@@ -318,9 +318,8 @@ The runs below were made with the sign-off command at LANES = 4. The bench
 check cannot override a parameter, so the twelve runs were also built on a
 copy of ``rcg.sv`` with LANES = 8 outside the sign-off command. All of them
 passed, with crop interval 512, read-to-beat 6 and projection interval
-3.001. The bench and coverage rows are from the bench with the workload run
-at 242 cycles. The mutant rows are from the bench before that, with the
-workload run at 88 cycles, and were not repeated, because no check changed.
+3.001. Every row is from the bench with the workload run at 242 cycles
+(``signoff run --only mutants`` took 1,362 s at two jobs).
 
 .. list-table::
    :header-rows: 1
