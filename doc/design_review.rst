@@ -26,7 +26,9 @@ First round
        addresses in one cycle.
      - serious
      - LANES is 4 or 8 only, the values that divide the row and the beat.
-     - ``workload`` (crop interval at the chosen LANES)
+       LANES = 4 is the default, the value whose synthesis comes nearest the
+       planned size (RTL freeze 4b86401, runs, four-lane rebuild).
+     - ``workload`` (crop interval of 1,024 cycles at LANES = 4)
    * - R2
      - A 34 x 120 region at byte offset 15 takes 480 beats; with the buffer
        released only at the last read, about 30 cycles remain for the whole
@@ -91,16 +93,15 @@ First round
      - Clocking the macros late raises their 50 ps hold need to about five
        buffers an input.
      - minor
-     - The macros are clocked slightly earlier than the flip-flops that drive
-       them.
-     - clock tree run: hold buffers on macro inputs. Not yet met: at the tree
-       stage of a9f0dc7 (cts_sram_clocks.txt) every SRAM is clocked after the
-       mean of its input registers, banks 0 and 1 by 30 to 41 ps and banks 2
-       and 3 by 122 to 145 ps, and 5,228 hold buffers sit ahead of SRAM
-       inputs, about 400 for each bank 0 or 1 SRAM and 900 for each bank 2 or
-       3 SRAM (runs, scan order by clock arrival). On the routed database
-       of d86b222 the func hold slack is -1.9 ps at FF after those buffers
-       (runs, first sign-off; open item rcg:slack)
+     - Each SRAM clock buffer is fed from the core_clk tree net whose arrival
+       and wire put the SRAM ahead of its earliest input register by the
+       tree target of the floorplan document's clock plan.
+     - Clock tree run: met at the tree stage of the four-lane rebuild, where
+       every SRAM is clocked 118 to 163 ps at SS and 62 to 81 ps at FF ahead
+       of its earliest input register and no hold buffer sits ahead of an
+       SRAM input, against 5,228 in the eight-lane build (runs, four-lane
+       rebuild). Not yet measured on extracted parasitics of a routed
+       database, which the ECO stage reports (open item macro_clock).
    * - R11
      - The chip grid's drop adds to the block's 3%.
      - serious as reported
