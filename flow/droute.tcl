@@ -1,8 +1,24 @@
 source flow/tree.tcl
 # the timing repair's SLVT cells take SLVT fill (DPL-0050 with LVT fill alone)
 set fill_cells_slvt {FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-load_tree_stage $run/groute.odb
+
+# The route runs in rounds, each ending in a saved database, so that a stopped
+# run goes on from its last round. make removes the saved round when the
+# stage's inputs change.
+set progress $run/route_progress
+if {[file exists $progress.odb]} {
+  load_tree_stage $progress.odb
+  set file [open $progress.txt]
+  lassign [read $file] step violations escalation
+  close $file
+} else {
+  load_tree_stage $run/groute.odb
+  set step 0
+  set violations -1
+  set escalation 1
+}
 read_tree_constraints
+set round_minutes 45
 
 # The router's own schedule rips up every net again in its second and third
 # iterations, which took two hours each here (runs, four-lane rebuild). After
@@ -14,6 +30,7 @@ set marker 32
 set violation_mode 0
 set every_net_mode 1
 set near_mode 2
+set incremental_mode 3
 
 # size offset maze_passes drc_cost marker_cost fixed_cost marker_decay mode follow_guide
 set initial [list 7 0 3 $shape 0 $shape 0.95 $every_net_mode 1]
@@ -25,7 +42,7 @@ set offsets {-4 -1 -6 -2 0 -3 -5}
 set max_steps 64
 
 detailed_route -single_step_dr -verbose 1
-set steps [open $reports/route_steps.txt w]
+set steps [open $reports/route_steps.txt a]
 set start [clock seconds]
 proc step {arguments} {
   global steps start step
@@ -39,10 +56,14 @@ proc step {arguments} {
   return $violations
 }
 
-set step 0
-set violations [step $initial]
-set escalation 1
-while {$violations > 0} {
+# A saved round is read back as initial routing, which the router checks and
+# repairs in its incremental mode first, as it does in its own schedule.
+if {$step == 0} {
+  set violations [step $initial]
+} else {
+  set violations [step [list 7 -2 3 $shape $shape $shape 0.95 $incremental_mode 1]]
+}
+while {$violations > 0 && [clock seconds] - $start < 60 * $round_minutes} {
   if {$step > $max_steps} {
     close $steps
     error "detailed route not converged after $max_steps steps, $violations violations"
@@ -64,6 +85,16 @@ while {$violations > 0} {
 }
 drt::step_end
 close $steps
+
+# round saved, the next one starts in a new session
+if {$violations > 0} {
+  write_db $progress.new.odb
+  file rename -force $progress.new.odb $progress.odb
+  set file [open $progress.txt w]
+  puts $file [list $step $violations $escalation]
+  close $file
+  exit
+}
 
 # A net left open stays in the database for sign-off to find, and is listed.
 set report [open $reports/route_open.txt w]
@@ -88,3 +119,4 @@ check_placement -verbose
 connect_supplies
 
 write_db $run/route.odb
+file delete $progress.odb $progress.txt

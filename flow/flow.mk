@@ -101,9 +101,18 @@ $(RUN_DIR)/groute.odb: $(RUN_DIR)/groute.hash
 $(RUN_DIR)/route.hash: $(RUN_DIR)/groute.odb FORCE
 	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/route_settings.tcl flow/droute.tcl $(SDC_FUNC),$(ROUTE_THREADS))
 
-# peak memory and run time go to the stage's own log
+# Each round of the route saves its database and ends, and the next one goes
+# on from it. A saved round is kept only while the stage's inputs stand.
+# Peak memory and run time go to each round's own log.
 $(RUN_DIR)/route.odb: $(RUN_DIR)/route.hash
-	/usr/bin/time -v -o $(LOG)/route.time $(OPENROAD_ROUTE) -log $(LOG)/route.log flow/droute.tcl
+	cmp -s $< $(RUN_DIR)/route_progress.hash || rm -f $(RUN_DIR)/route_progress.*
+	cp $< $(RUN_DIR)/route_progress.hash
+	for round in $$(seq 1 30); do \
+	  name=route_$$(date +%m%d_%H%M); \
+	  /usr/bin/time -v -o $(LOG)/$$name.time $(OPENROAD_ROUTE) -log $(LOG)/$$name.log flow/droute.tcl || exit 1; \
+	  test -f $@ && break; \
+	done; \
+	test -f $@
 
 # last repairs on extracted parasitics, as an ECO on the routed database
 $(RUN_DIR)/final.hash: $(RUN_DIR)/route.odb FORCE
