@@ -181,3 +181,23 @@ and fill. A record of each run that decided something is beside this file.
      - 33,260 after the first iteration, 18,981 at 70% of the second
      - 128,598 at placement
      - 17,061.4 at placement
+   * - 2026-12-24 route in steps and rounds
+     - 4b86401 RTL, e03fb25 and 3d6d44f route stage
+     - detailed route, first iteration, first targeted step stopped at 20%
+     - as the four-lane rebuild
+     - as the four-lane rebuild
+     - as the four-lane rebuild
+     - 0 (GRT, 26.19% usage)
+     - 33,260 after the first iteration
+     - as the four-lane rebuild
+     - as the four-lane rebuild
+   * - 2026-12-24 ECO probe
+     - d86b222 database, 6dd2e65 ECO stage cut before its route
+     - ECO extraction and repair, stopped in setup repair
+     - -97.0 before, -22.3 after 190 repair iterations (SS, extracted)
+     - -7.5 before, -7.0 after
+     - -2.6 ps at FF before repair
+     - not run
+     - not run
+     - 150,293
+     - not measured
