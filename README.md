@@ -17,10 +17,13 @@ them traced to a detailed route stopped after its first iteration and to an
 ECO stage that had not run. The design has since been rebuilt at LANES = 4
 with pin-access cells left out of synthesis and a new SRAM clock plan, and
 taken through the clock tree and global routing (runs, four-lane rebuild).
-Its detailed route was converging but was stopped in its second iteration
-(18,981 violations left), and its ECO stage and a new sign-off run have not
-run, so the sign-off figures below are still those of the
-eight-lane database. Open items are listed in `signoff/pending`.
+Its detailed route has not yet ended: the first iteration leaves 33,260
+violations after 74 minutes, and each further pass over them takes one to two
+hours (runs, route in steps and rounds). The route stage therefore runs in
+rounds that each save the database, so that it goes on from its last round.
+No routed four-lane database, ECO or sign-off run exists yet, so the sign-off
+figures below are still those of the eight-lane database. Open items are
+listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -47,7 +50,7 @@ database of d86b222 (LANES = 8), the last run to reach sign-off.
 | hold 8 ps at FF | eight-lane sign-off: -1.9 ps at FF in func and shift (6 endpoints) | runs: first sign-off |
 | cfg_clk balanced to core_clk | four-lane tree stage, placement estimate: -12.1 ps at SS, +4.0 ps at FF; eight-lane extracted: 128.7 ps at SS, 74.2 ps at FF (bar 20 ps) | `flow/cts.tcl` report; `flow/checks/clock_balance.tcl` on d86b222 |
 | SRAMs clocked ahead of their input registers (design review R10) | four-lane tree stage: 118 to 163 ps at SS and 62 to 81 ps at FF ahead, no hold buffer at SRAM inputs | runs: four-lane rebuild |
-| crop interval 4,096 / LANES cycles | 1,024 cycles at LANES = 4 | bench `workload` |
+| crop interval 4,096 / LANES cycles | 1,024 cycles at LANES = 4, at a read latency of 242 cycles | bench `workload` |
 | read-to-beat at most 8 cycles | 7 | same |
 | projection at one pair every 3 cycles | 3.001 cycles a pair over 508 pairs | bench `projection_rate` |
 | projection within 0.25 pixel of floating point | 0.0848 pixel worst | `python3 model/wordlength.py` |
@@ -57,7 +60,7 @@ database of d86b222 (LANES = 8), the last run to reach sign-off.
 | no 256x256 instance in netlist or GDS | four-lane netlist clean; eight-lane routed netlist and GDS clean | `flow/checks/no_256x256.sh` |
 | static IR drop at most 3% per rail | eight-lane: 1.02% on VDD, 0.93% on VSS | runs: first sign-off |
 | full scan in 8 chains | eight-lane: shift simulation passes on the routed netlist (2,263 cycles) | `flow/scan/shift_sim.sh` on d86b222 |
-| signals on M1 to M7 | four-lane global route: 0 overflow, 26.19% usage; detailed route 33,260 violations after its first iteration and 18,981 at 70% of its second, stopped there | runs: four-lane rebuild |
+| signals on M1 to M7 | four-lane global route: 0 overflow, 26.19% usage; detailed route 33,260 violations after its first iteration, not yet ended | runs: four-lane rebuild; route in steps and rounds |
 | coverage 90% of lines and branches | 100% of lines and of branches | `signoff run --only coverage` |
 | mutants | 30 of 30 over all modules, 19 of 20 in control logic (rs_busy stuck at 1 is not observable at any port) | `signoff run --only mutants` |
 
@@ -94,8 +97,9 @@ placed database to the floorplan and scan targets and the netlist to the
 256x256 rule, runs `signoff run --early` on the placed database, and runs the
 four-state reset check in Icarus. `make place` goes on through timing repair
 and detailed placement, `make cts` and `make groute` through the clock tree and
-global routing, `make route` and `make final` through detailed routing and the
-ECO on the routed database. `make signoff` builds the GDS, the hand-off views
+global routing, `make route` through detailed routing, in rounds
+that each save the database and go on from the last one, and `make final`
+through the ECO on the routed database. `make signoff` builds the GDS, the hand-off views
 and the layout picture, runs the full sign-off and then the project's own
 checks (`make own-checks`), each of which `make own-checks-fail` shows failing
 on a bad input; `make signoff STAGE=route` judges the routed database before
