@@ -57,11 +57,13 @@ proc step {arguments} {
 }
 
 # A saved round is read back as initial routing, which the router checks and
-# repairs in its incremental mode first, as it does in its own schedule.
+# repairs in its incremental mode first, as it does in its own schedule. The
+# first step of a session must keep its windows at offset 0, or the router
+# fails an assertion on the boundary pins of its windows.
 if {$step == 0} {
   set violations [step $initial]
 } else {
-  set violations [step [list 7 -2 3 $shape $shape $shape 0.95 $incremental_mode 1]]
+  set violations [step [list 7 0 3 $shape $shape $shape 0.95 $incremental_mode 1]]
 }
 while {$violations > 0 && [clock seconds] - $start < 60 * $round_minutes} {
   if {$step > $max_steps} {
