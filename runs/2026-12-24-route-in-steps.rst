@@ -60,6 +60,16 @@ incremental mode, as its own schedule does with a routed database. make
 drops the saved round when the stage's inputs change. The first round is the
 first iteration alone, since it takes 74 minutes.
 
+The first round ran again from the global route database and saved
+``route_progress.odb`` (216 MB) with the same 33,260 violations, in 1 h 22 min
+from start to saved database and 44.1 GB peak (``route_*.time``):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 33260.
+   [INFO DRT-0267] cpu time = 13:59:04, elapsed time = 01:13:15, memory = 40430.87 (MB), peak = 43049.33 (MB)
+   droute: step 0 (7 0 3 8 0 8 0.95 1 1): 33260 violations
+
 The congestion map of the global route (``make congestion-picture``, reduced
 to 800 pixels) shows where the violations come from: the west front end and
 the band north of the SRAM pairs run at 80 to 100% of their global-routing
@@ -69,3 +79,20 @@ capacity, while the channels between the SRAMs stay well below.
 
 Not run: the ECO stage, GDS, own checks and sign-off on a routed four-lane
 database, which does not exist yet.
+
+The second round read the saved database back and stopped on the router's
+first step with an assertion:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   stl_vector.h:1149: ... operator[](size_type) const [with _Tp = std::vector<std::map<drt::frNet*, ...
+   Assertion '__n < this->size()' failed.
+   Signal 6 received
+
+In the router's first step of a session the windows also take their boundary
+pins, which are indexed from the window's origin, and the step had been given
+the offset -2. The router's own schedule keeps its first iteration at offset
+0. The resumed step now does the same (commit of this record). The saved
+round was kept across that change by hand, since the change touches only the
+step that reads it back.
