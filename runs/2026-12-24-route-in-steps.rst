@@ -96,3 +96,19 @@ the offset -2. The router's own schedule keeps its first iteration at offset
 0. The resumed step now does the same (commit of this record). The saved
 round was kept across that change by hand, since the change touches only the
 step that reads it back.
+
+With the offset at 0 the resumed round ran its incremental step to 20% in
+21 min (39.7 GB) and then stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_merge\/entry\[865\]$_DFF_P_/D does not have access point
+   Error: droute.tcl, 67 DRT-1231
+
+This is the known stop of a detailed route on a routed database: a pin whose
+saved via the pin access of the new session does not offer. The workaround
+is to destroy that net's wires and run the round again. The resumed round
+does not do this yet, so a saved round cannot be continued. The saved
+database of the first round (33,260 violations) is kept under ``build/``.
+Not run: any step after the first iteration to its end, the ECO stage, GDS,
+own checks and sign-off on a four-lane routed database.

@@ -20,7 +20,9 @@ taken through the clock tree and global routing (runs, four-lane rebuild).
 Its detailed route has not yet ended: the first iteration leaves 33,260
 violations after 74 minutes, and each further pass over them takes one to two
 hours (runs, route in steps and rounds). The route stage therefore runs in
-rounds that each save the database, so that it goes on from its last round.
+rounds that each save the database. A round read back from a saved database
+still stops on a pin without an access point (DRT-1231), so the rounds do not
+yet continue one another.
 No routed four-lane database, ECO or sign-off run exists yet, so the sign-off
 figures below are still those of the eight-lane database. Open items are
 listed in `signoff/pending`.
