@@ -100,7 +100,8 @@ placed database to the floorplan and scan targets and the netlist to the
 four-state reset check in Icarus. `make place` goes on through timing repair
 and detailed placement, `make cts` and `make groute` through the clock tree and
 global routing, `make route` through detailed routing, in rounds
-that each save the database and go on from the last one, and `make final`
+that each save the database (resuming one still stops, see the run record),
+and `make final`
 through the ECO on the routed database. `make signoff` builds the GDS, the hand-off views
 and the layout picture, runs the full sign-off and then the project's own
 checks (`make own-checks`), each of which `make own-checks-fail` shows failing
