@@ -4,7 +4,10 @@ set fill_cells_slvt {FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 
 # The route runs in rounds, each ending in a saved database, so that a stopped
 # run goes on from its last round. make removes the saved round when the
-# stage's inputs change.
+# stage's inputs change. A round ends when the route converges, or after the
+# step that is running when the file route_progress.stop appears or the time
+# ROUTE_UNTIL (seconds since 1970) passes. A round costs a whole incremental
+# step before it gains anything (below), so rounds are kept long.
 set progress $run/route_progress
 if {[file exists $progress.odb]} {
   load_tree_stage $progress.odb
@@ -18,7 +21,38 @@ if {[file exists $progress.odb]} {
   set escalation 1
 }
 read_tree_constraints
-set round_minutes 45
+set until [expr {[info exists ::env(ROUTE_UNTIL)] ? $::env(ROUTE_UNTIL) : 1 << 40}]
+proc round_ends {} {
+  global progress until
+  return [expr {[file exists $progress.stop] || [clock seconds] >= $until}]
+}
+
+# A resumed round can stop with DRT-1231 on a pin whose saved via the pin
+# access of the new session does not offer. make then lists the pin in
+# route_progress.destroy and runs the round again, and the nets of the listed
+# pins lose their wires here, so that the router routes them anew (the
+# workaround of 'signoff help closing' for a detailed route on a routed
+# database).
+if {[file exists $progress.odb] && [file exists $progress.destroy]} {
+  set block [ord::get_db_block]
+  set file [open $progress.destroy]
+  set pins [lsort -unique [split [string trim [read $file]] "\n"]]
+  close $file
+  foreach pin $pins {
+    if {![regexp {^(.*)/([^/]+)$} $pin -> instance terminal]} {
+      error "route_progress.destroy: cannot parse pin $pin"
+    }
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL"} {
+      error "route_progress.destroy: no instance $instance"
+    }
+    set net [[$inst findITerm $terminal] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "droute: wires of [$net getName] destroyed (DRT-1231 on $pin)"
+  }
+}
 
 # The router's own schedule rips up every net again in its second and third
 # iterations, which took two hours each here (runs, four-lane rebuild). After
@@ -35,9 +69,9 @@ set incremental_mode 3
 # size offset maze_passes drc_cost marker_cost fixed_cost marker_decay mode follow_guide
 set initial [list 7 0 3 $shape 0 $shape 0.95 $every_net_mode 1]
 set targeted [list \
-  [list 5 -5 3 $shape $shape $shape 0.95 $violation_mode 1] \
-  [list 5 -2 4 $shape $shape $shape 0.95 $violation_mode 1] \
-  [list 5 -3 6 $shape $shape [expr {2 * $shape}] 0.95 $violation_mode 0]]
+  [list 7 -2 3 $shape $shape $shape 0.95 $violation_mode 1] \
+  [list 7 -5 4 $shape $shape $shape 0.95 $violation_mode 1] \
+  [list 7 -3 6 $shape $shape [expr {2 * $shape}] 0.95 $violation_mode 0]]
 set offsets {-4 -1 -6 -2 0 -3 -5}
 set max_steps 64
 
@@ -57,7 +91,9 @@ proc step {arguments} {
 }
 
 # A saved round is read back as initial routing, which the router checks and
-# repairs in its incremental mode first, as it does in its own schedule. The
+# repairs in its incremental mode first, as it does in its own schedule. That
+# step visits every window, and its check gives the markers that the later
+# steps rip up at. The
 # first step of a session must keep its windows at offset 0, or the router
 # fails an assertion on the boundary pins of its windows.
 if {$step == 0} {
@@ -65,7 +101,7 @@ if {$step == 0} {
 } else {
   set violations [step [list 7 0 3 $shape $shape $shape 0.95 $incremental_mode 1]]
 }
-while {$violations > 0 && [clock seconds] - $start < 60 * $round_minutes} {
+while {$violations > 0 && ![round_ends]} {
   if {$step > $max_steps} {
     close $steps
     error "detailed route not converged after $max_steps steps, $violations violations"

@@ -102,15 +102,25 @@ $(RUN_DIR)/route.hash: $(RUN_DIR)/groute.odb FORCE
 	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/route_settings.tcl flow/droute.tcl $(SDC_FUNC),$(ROUTE_THREADS))
 
 # Each round of the route saves its database and ends, and the next one goes
-# on from it. A saved round is kept only while the stage's inputs stand.
+# on from it. A saved round is kept only while the stage's inputs stand. A
+# resumed round that stops with DRT-1231 names a pin, whose net droute.tcl
+# then strips of its wires in the next try. The file route_progress.stop
+# ends the round after its running step, and ROUTE_UNTIL (seconds since 1970)
+# does the same at a time.
 # Peak memory and run time go to each round's own log.
 $(RUN_DIR)/route.odb: $(RUN_DIR)/route.hash
 	cmp -s $< $(RUN_DIR)/route_progress.hash || rm -f $(RUN_DIR)/route_progress.*
 	cp $< $(RUN_DIR)/route_progress.hash
+	rm -f $(RUN_DIR)/route_progress.stop
 	for round in $$(seq 1 30); do \
 	  name=route_$$(date +%m%d_%H%M); \
-	  /usr/bin/time -v -o $(LOG)/$$name.time $(OPENROAD_ROUTE) -log $(LOG)/$$name.log flow/droute.tcl || exit 1; \
+	  if ! /usr/bin/time -v -o $(LOG)/$$name.time $(OPENROAD_ROUTE) -log $(LOG)/$$name.log flow/droute.tcl; then \
+	    pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LOG)/$$name.log); \
+	    test -n "$$pins" && test -f $(RUN_DIR)/route_progress.odb || exit 1; \
+	    echo "$$pins" >> $(RUN_DIR)/route_progress.destroy; \
+	  fi; \
 	  test -f $@ && break; \
+	  if test -f $(RUN_DIR)/route_progress.stop; then echo "route: round saved, stopped by route_progress.stop"; exit 1; fi; \
 	done; \
 	test -f $@
 
