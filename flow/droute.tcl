@@ -33,25 +33,36 @@ proc round_ends {} {
 # pins lose their wires here, so that the router routes them anew (the
 # workaround of 'signoff help closing' for a detailed route on a routed
 # database).
-if {[file exists $progress.odb] && [file exists $progress.destroy]} {
+# flow/route_access.py lists in route_progress.access the pins that the router
+# would stop on, found from the saved wires and access points (made by make
+# before each resumed round).
+if {[file exists $progress.odb]} {
   set block [ord::get_db_block]
-  set file [open $progress.destroy]
-  set pins [lsort -unique [split [string trim [read $file]] "\n"]]
-  close $file
+  set pins {}
+  foreach list [list $progress.destroy $progress.access] {
+    if {[file exists $list]} {
+      set file [open $list]
+      lappend pins {*}[split [string trim [read $file]] "\n"]
+      close $file
+    }
+  }
+  set pins [lsort -unique $pins]
+  set stripped 0
   foreach pin $pins {
     if {![regexp {^(.*)/([^/]+)$} $pin -> instance terminal]} {
-      error "route_progress.destroy: cannot parse pin $pin"
+      error "droute: cannot parse pin $pin"
     }
     set inst [$block findInst $instance]
     if {$inst eq "NULL"} {
-      error "route_progress.destroy: no instance $instance"
+      error "droute: no instance $instance"
     }
     set net [[$inst findITerm $terminal] getNet]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr stripped
     }
-    puts "droute: wires of [$net getName] destroyed (DRT-1231 on $pin)"
   }
+  puts "droute: [llength $pins] listed pins, wires of $stripped nets destroyed"
 }
 
 # The router's own schedule rips up every net again in its second and third
