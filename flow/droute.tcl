@@ -27,24 +27,21 @@ proc round_ends {} {
   return [expr {[file exists $progress.stop] || [clock seconds] >= $until}]
 }
 
-# A resumed round can stop with DRT-1231 on a pin whose saved via the pin
-# access of the new session does not offer. make then lists the pin in
-# route_progress.destroy and runs the round again, and the nets of the listed
-# pins lose their wires here, so that the router routes them anew (the
-# workaround of 'signoff help closing' for a detailed route on a routed
-# database).
-# flow/route_access.py lists in route_progress.access the pins that the router
-# would stop on, found from the saved wires and access points (made by make
-# before each resumed round).
+# A resumed round stops with DRT-1231 on a pin whose saved wire joins it in
+# another window than its access point. The nets of such pins lose their
+# wires here, so that the router routes them anew (the workaround of 'signoff
+# help closing' for a detailed route on a routed database): the pins that
+# flow/route_access.tcl finds for the windows of the resumed step (7 gcells at
+# offset 0, below), and any pin that stopped an earlier try, which make lists
+# in route_progress.destroy before it runs the round again.
+source flow/route_access.tcl
 if {[file exists $progress.odb]} {
   set block [ord::get_db_block]
-  set pins {}
-  foreach list [list $progress.destroy $progress.access] {
-    if {[file exists $list]} {
-      set file [open $list]
-      lappend pins {*}[split [string trim [read $file]] "\n"]
-      close $file
-    }
+  set pins [access_pins 7 0]
+  if {[file exists $progress.destroy]} {
+    set file [open $progress.destroy]
+    lappend pins {*}[split [string trim [read $file]] "\n"]
+    close $file
   }
   set pins [lsort -unique $pins]
   set stripped 0

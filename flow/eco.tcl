@@ -1,4 +1,5 @@
 source flow/tree.tcl
+source flow/route_access.tcl
 # the timing repair's SLVT cells take SLVT fill (DPL-0050 with LVT fill alone)
 set fill_cells_slvt {FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 load_tree_stage $run/route.odb
@@ -159,6 +160,13 @@ foreach inst [$block getInsts] {
 # the port net feeds another buffer once one is taken out of the chain
 set net [[$block findBTerm cfg_clk] getNet]
 dict set touched [$net getName] $net
+# nets that the router's incremental iterations (7 gcell windows at offsets 0,
+# -2 and -5) would stop on with DRT-1231 (flow/route_access.tcl)
+foreach pin [access_pins 7 {0 -2 -5}] {
+  regexp {^(.*)/([^/]+)$} $pin -> instance terminal
+  set net [[[$block findInst $instance] findITerm $terminal] getNet]
+  dict set touched [$net getName] $net
+}
 foreach net [dict values $touched] {
   if {[set wire [$net getWire]] ne "NULL"} {
     odb::dbWire_destroy $wire

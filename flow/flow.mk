@@ -99,13 +99,13 @@ $(RUN_DIR)/groute.odb: $(RUN_DIR)/groute.hash
 
 # detailed route and fill
 $(RUN_DIR)/route.hash: $(RUN_DIR)/groute.odb FORCE
-	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/route_settings.tcl flow/droute.tcl $(SDC_FUNC),$(ROUTE_THREADS))
+	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/route_settings.tcl flow/droute.tcl flow/route_access.tcl $(SDC_FUNC),$(ROUTE_THREADS))
 
 # Each round of the route saves its database and ends, and the next one goes
 # on from it. A saved round is kept only while the stage's inputs stand. A
 # resumed round that stops with DRT-1231 names a pin, whose net droute.tcl
 # then strips of its wires in the next try, as it does up front with the pins
-# that flow/route_access.py finds in the saved round. The file route_progress.stop
+# that flow/route_access.tcl finds in the saved round. The file route_progress.stop
 # ends the round after its running step, and ROUTE_UNTIL (seconds since 1970)
 # does the same at a time.
 # Peak memory and run time go to each round's own log.
@@ -115,10 +115,6 @@ $(RUN_DIR)/route.odb: $(RUN_DIR)/route.hash
 	rm -f $(RUN_DIR)/route_progress.stop
 	for round in $$(seq 1 30); do \
 	  name=route_$$(date +%m%d_%H%M); \
-	  if test -f $(RUN_DIR)/route_progress.odb; then \
-	    $(ODB_PYTHON) flow/route_access.py $(RUN_DIR)/route_progress.odb 7 $(RUN_DIR)/route_progress.access \
-	      > $(LOG)/$${name}_access.log 2>&1 || { cat $(LOG)/$${name}_access.log; exit 1; }; \
-	  fi; \
 	  if ! /usr/bin/time -v -o $(LOG)/$$name.time $(OPENROAD_ROUTE) -log $(LOG)/$$name.log flow/droute.tcl; then \
 	    pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LOG)/$$name.log); \
 	    test -n "$$pins" && test -f $(RUN_DIR)/route_progress.odb || exit 1; \
@@ -131,7 +127,7 @@ $(RUN_DIR)/route.odb: $(RUN_DIR)/route.hash
 
 # last repairs on extracted parasitics, as an ECO on the routed database
 $(RUN_DIR)/final.hash: $(RUN_DIR)/route.odb FORCE
-	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/route_settings.tcl flow/eco.tcl flow/checks/clock_balance.tcl $(SDC_FUNC),$(ROUTE_THREADS))
+	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/route_settings.tcl flow/eco.tcl flow/route_access.tcl flow/checks/clock_balance.tcl $(SDC_FUNC),$(ROUTE_THREADS))
 
 # The clock balance check fails above 20 ps, which is what the ECO corrects,
 # so only its crash stops the stage here.
