@@ -139,6 +139,8 @@ if {$violations > 0} {
   set file [open $progress.txt w]
   puts $file [list $step $violations $escalation]
   close $file
+  # the pins of earlier stops belong to the wires of the round before
+  file delete $progress.destroy
   exit
 }
 

@@ -122,6 +122,7 @@ $(RUN_DIR)/route.odb: $(RUN_DIR)/route.hash
 	  fi; \
 	  test -f $@ && break; \
 	  if test -f $(RUN_DIR)/route_progress.stop; then echo "route: round saved, stopped by route_progress.stop"; exit 1; fi; \
+	  if test -n "$$ROUTE_UNTIL" && test $$(date +%s) -ge "$$ROUTE_UNTIL"; then echo "route: round saved, ROUTE_UNTIL passed"; exit 1; fi; \
 	done; \
 	test -f $@
 
