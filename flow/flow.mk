@@ -12,8 +12,9 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 # Detailed routing runs alone, so it gets more threads. Its memory grows with
 # the routed result more than with the thread count (42.6 GB peak at 10
-# threads, four lanes; runs, four-lane rebuild), which leaves room for 12.
-export ROUTE_THREADS ?= 12
+# threads, four lanes; runs, four-lane rebuild), but a resumed round at 12
+# reached 48.9 GB and used swap (runs, route resume), so it runs at 10.
+export ROUTE_THREADS ?= 10
 OPENROAD_ROUTE := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 LOG = $(RUN_DIR)/logs
 FLOW_TCL := flow/config.tcl flow/settings.tcl flow/setup.tcl

@@ -201,3 +201,13 @@ and fill. A record of each run that decided something is beside this file.
      - not run
      - 150,293
      - not measured
+   * - 2026-12-24 route resume
+     - 4b86401 RTL, a19565e and 4a8b85a route stage
+     - detailed route, saved round resumed: incremental step and one targeted step
+     - as the four-lane rebuild
+     - as the four-lane rebuild
+     - as the four-lane rebuild
+     - 0 (GRT, 26.19% usage)
+     - 29,712 after the resumed incremental step, 1,969 after the targeted step
+     - as the four-lane rebuild
+     - as the four-lane rebuild

@@ -20,9 +20,12 @@ taken through the clock tree and global routing (runs, four-lane rebuild).
 Its detailed route has not yet ended: the first iteration leaves 33,260
 violations after 74 minutes, and each further pass over them takes one to two
 hours (runs, route in steps and rounds). The route stage therefore runs in
-rounds that each save the database. A round read back from a saved database
-still stops on a pin without an access point (DRT-1231), so the rounds do not
-yet continue one another.
+rounds that each save the database. A saved round now continues: the pins on
+which the router stopped with DRT-1231 are found up front and their nets
+routed again (runs, route resume). The resumed round's incremental step leaves
+29,712 violations, and one step that rips up only the nets at violations
+then leaves 1,969 (M3 spacing the largest class), so the route is converging;
+the saved round goes on in the next `make route`.
 No routed four-lane database, ECO or sign-off run exists yet, so the sign-off
 figures below are still those of the eight-lane database. Open items are
 listed in `signoff/pending`.
@@ -62,7 +65,7 @@ database of d86b222 (LANES = 8), the last run to reach sign-off.
 | no 256x256 instance in netlist or GDS | four-lane netlist clean; eight-lane routed netlist and GDS clean | `flow/checks/no_256x256.sh` |
 | static IR drop at most 3% per rail | eight-lane: 1.02% on VDD, 0.93% on VSS | runs: first sign-off |
 | full scan in 8 chains | eight-lane: shift simulation passes on the routed netlist (2,263 cycles) | `flow/scan/shift_sim.sh` on d86b222 |
-| signals on M1 to M7 | four-lane global route: 0 overflow, 26.19% usage; detailed route 33,260 violations after its first iteration, not yet ended | runs: four-lane rebuild; route in steps and rounds |
+| signals on M1 to M7 | four-lane global route: 0 overflow, 26.19% usage; detailed route 33,260 violations after its first iteration, 1,969 after the resumed round's targeted step, not yet ended | runs: four-lane rebuild; route in steps and rounds; route resume |
 | coverage 90% of lines and branches | 100% of lines and of branches | `signoff run --only coverage` |
 | mutants | 30 of 30 over all modules, 19 of 20 in control logic (rs_busy stuck at 1 is not observable at any port) | `signoff run --only mutants` |
 
@@ -100,8 +103,9 @@ placed database to the floorplan and scan targets and the netlist to the
 four-state reset check in Icarus. `make place` goes on through timing repair
 and detailed placement, `make cts` and `make groute` through the clock tree and
 global routing, `make route` through detailed routing, in rounds
-that each save the database (resuming one still stops, see the run record),
-and `make final`
+that each save the database (`touch build/rcg/route_progress.stop` or
+`ROUTE_UNTIL=<seconds since 1970>` ends a round after its running step, and
+the next `make route` goes on from it), and `make final`
 through the ECO on the routed database. `make signoff` builds the GDS, the hand-off views
 and the layout picture, runs the full sign-off and then the project's own
 checks (`make own-checks`), each of which `make own-checks-fail` shows failing
