@@ -1,6 +1,6 @@
 export THREADS ?= 8
 
-.PHONY: all synth floorplan place cts groute route final ci-flow clean-flow
+.PHONY: all synth floorplan place cts groute route eco-repair final ci-flow clean-flow
 
 all: place
 

@@ -1,36 +1,9 @@
 source flow/tree.tcl
-source flow/route_access.tcl
-# the timing repair's SLVT cells take SLVT fill (DPL-0050 with LVT fill alone)
-set fill_cells_slvt {FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 load_tree_stage $run/route.odb
 read_tree_constraints
 set block [ord::get_db_block]
 
-# extracted parasitics, one rule set for both corners
-# The rules carry no via resistance, so the cuts take the platform's values,
-# as sign-off's extraction does.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-proc extract {name} {
-  extract_parasitics -ext_model_file $::view/rcx_patterns.rules
-  write_spef $::run/$name.spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $::run/$name.spef
-  }
-}
-
-proc report_slack {file} {
-  set report [open $file w]
-  foreach corner {ss ff} {
-    puts $report [format "%s setup wns %.1f ps, tns %.1f ps" $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner]]
-    puts $report [format "%s hold wns %.1f ps, tns %.1f ps" $corner \
-      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-  }
-  close $report
-}
+source flow/eco_reports.tcl
 
 extract route
 report_slack $reports/eco_before.txt
@@ -48,7 +21,28 @@ proc cell_places {block} {
   return $places
 }
 
+# and which nets changed their pins: a removed buffer joins two nets, a pin
+# swap moves a net to another input of the same cell
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
 set before [cell_places $block]
+set pins_before [net_pins $block]
 remove_fillers
 global_route -start_incremental
 
@@ -142,7 +136,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# rewire every net on a cell that is new, moved or resized
+# rewire every net on a cell that is new, moved or resized, and every net
+# whose pins changed
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -157,35 +152,27 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach {name pins} [net_pins $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name [$block findNet $name]
+  }
+}
 # the port net feeds another buffer once one is taken out of the chain
 set net [[$block findBTerm cfg_clk] getNet]
 dict set touched [$net getName] $net
-# nets that the router's incremental iterations (7 gcell windows at offsets 0,
-# -2 and -5) would stop on with DRT-1231 (flow/route_access.tcl)
-foreach pin [access_pins 7 {0 -2 -5}] {
-  regexp {^(.*)/([^/]+)$} $pin -> instance terminal
-  set net [[[$block findInst $instance] findITerm $terminal] getNet]
-  dict set touched [$net getName] $net
-}
 foreach net [dict values $touched] {
   if {[set wire [$net getWire]] ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
-detailed_route \
-  -output_drc $reports/eco_drc.rpt -verbose 1
-if {![design_is_routed]} {
-  error "unrouted nets remain"
-}
+# slack after the repair, the new and rerouted nets on the resizer's estimates
+report_slack $reports/eco_repaired.txt
+set report [open $reports/eco_repair.txt w]
+puts $report "[dict size $touched] nets on new, moved or resized cells or with changed pins lost their wires"
+close $report
+puts "eco: [dict size $touched] nets to route again"
 
-filler_placement [concat $fill_cells $fill_cells_slvt]
-check_placement -verbose
-connect_supplies
-write_db $run/final.odb
-
-extract final
-report_slack $reports/eco_after.txt
-report_sram_clocks $reports/eco_sram_clocks.txt
-report_clock_latency -digits 1 > $reports/eco_latency.txt
+# The repaired database is saved before the route, which runs in a session
+# of its own (flow/eco_route.tcl), so that a stopped route costs no repair.
+write_db $run/eco_repair.odb

@@ -128,18 +128,26 @@ $(RUN_DIR)/route.odb: $(RUN_DIR)/route.hash
 	test -f $@
 
 # last repairs on extracted parasitics, as an ECO on the routed database
-$(RUN_DIR)/final.hash: $(RUN_DIR)/route.odb FORCE
-	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/route_settings.tcl flow/eco.tcl flow/route_access.tcl flow/checks/clock_balance.tcl $(SDC_FUNC),$(ROUTE_THREADS))
+# The repair (flow/eco.tcl) saves its database before the route
+# (flow/eco_route.tcl), so that a stopped route reruns only itself.
+$(RUN_DIR)/eco_repair.hash: $(RUN_DIR)/route.odb FORCE
+	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/route_settings.tcl flow/eco.tcl flow/eco_reports.tcl flow/checks/clock_balance.tcl $(SDC_FUNC),$(THREADS))
 
 # The clock balance check fails above 20 ps, which is what the ECO corrects,
 # so only its crash stops the stage here.
-$(RUN_DIR)/final.odb: $(RUN_DIR)/final.hash
+$(RUN_DIR)/eco_repair.odb: $(RUN_DIR)/eco_repair.hash
 	for corner in ss ff; do \
 	  CORNER=$$corner CHECK_DB=$(RUN_DIR)/route.odb $(OPENROAD) -log $(LOG)/eco_balance_$$corner.log \
 	    flow/checks/clock_balance.tcl > $(RUN_DIR)/reports/eco_balance_$$corner.txt; \
 	  test $$? -le 1 || exit 1; \
 	done
-	/usr/bin/time -v -o $(LOG)/eco.time $(OPENROAD_ROUTE) -log $(LOG)/eco.log flow/eco.tcl
+	/usr/bin/time -v -o $(LOG)/eco.time $(OPENROAD) -log $(LOG)/eco.log flow/eco.tcl
+
+$(RUN_DIR)/final.hash: $(RUN_DIR)/eco_repair.odb FORCE
+	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/eco_route.tcl flow/eco_reports.tcl flow/route_access.tcl $(SDC_FUNC),$(ROUTE_THREADS))
+
+$(RUN_DIR)/final.odb: $(RUN_DIR)/final.hash
+	/usr/bin/time -v -o $(LOG)/eco_route.time $(OPENROAD_ROUTE) -log $(LOG)/eco_route.log flow/eco_route.tcl
 
 # placement reports and picture
 $(RUN_DIR)/report.hash: $(RUN_DIR)/place.odb FORCE
@@ -157,6 +165,7 @@ place: $(RUN_DIR)/reports/place.txt
 cts: $(RUN_DIR)/cts.odb
 groute: $(RUN_DIR)/groute.odb
 route: $(RUN_DIR)/route.odb
+eco-repair: $(RUN_DIR)/eco_repair.odb
 final: $(RUN_DIR)/final.odb
 
 ci-flow: $(RUN_DIR)/global_place.odb
