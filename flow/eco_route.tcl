@@ -17,9 +17,16 @@ read_tree_constraints
 set block [ord::get_db_block]
 
 # Pins whose saved wire joins them in another window than their access point
-# stop the incremental step with DRT-1231; their nets are routed anew.
+# stop the incremental step with DRT-1231; their nets are routed anew, with
+# those of pins that stopped an earlier try (eco_route.destroy).
+set pins [access_pins 7 0]
+if {[file exists $run/eco_route.destroy]} {
+  set file [open $run/eco_route.destroy]
+  lappend pins {*}[split [string trim [read $file]] "\n"]
+  close $file
+}
 set stripped 0
-foreach pin [access_pins 7 0] {
+foreach pin [lsort -unique $pins] {
   regexp {^(.*)/([^/]+)$} $pin -> instance terminal
   set net [[[$block findInst $instance] findITerm $terminal] getNet]
   if {[$net getWire] ne "NULL"} {

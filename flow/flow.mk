@@ -141,13 +141,24 @@ $(RUN_DIR)/eco_repair.odb: $(RUN_DIR)/eco_repair.hash
 	    flow/checks/clock_balance.tcl > $(RUN_DIR)/reports/eco_balance_$$corner.txt; \
 	  test $$? -le 1 || exit 1; \
 	done
+	rm -f $(RUN_DIR)/eco_route.destroy
 	/usr/bin/time -v -o $(LOG)/eco.time $(OPENROAD) -log $(LOG)/eco.log flow/eco.tcl
 
 $(RUN_DIR)/final.hash: $(RUN_DIR)/eco_repair.odb FORCE
 	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/eco_route.tcl flow/eco_reports.tcl flow/route_access.tcl $(SDC_FUNC),$(ROUTE_THREADS))
 
+# A try that stops with DRT-1231 names a pin, whose net the next try routes
+# anew (eco_route.destroy, cleared by each new repair).
 $(RUN_DIR)/final.odb: $(RUN_DIR)/final.hash
-	/usr/bin/time -v -o $(LOG)/eco_route.time $(OPENROAD_ROUTE) -log $(LOG)/eco_route.log flow/eco_route.tcl
+	for try in 1 2 3 4 5; do \
+	  if /usr/bin/time -v -o $(LOG)/eco_route_$$try.time $(OPENROAD_ROUTE) -log $(LOG)/eco_route_$$try.log flow/eco_route.tcl; then \
+	    exit 0; \
+	  fi; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LOG)/eco_route_$$try.log); \
+	  test -n "$$pins" || exit 1; \
+	  echo "$$pins" >> $(RUN_DIR)/eco_route.destroy; \
+	done; \
+	exit 1
 
 # placement reports and picture
 $(RUN_DIR)/report.hash: $(RUN_DIR)/place.odb FORCE
