@@ -21,6 +21,15 @@ if {[file exists $progress.odb]} {
   set escalation 1
 }
 read_tree_constraints
+
+# The last few violations can resist every cost. Once the costs have reached
+# their top (escalation 8) and three steps in a row have gained nothing, the
+# route ends with what is left, if that is at most $left_max violations: the
+# ECO stage's route takes them up again, and sign-off's routing check reports
+# any that stay. A saved round in that state ends the same way.
+set left_max 50
+set stalled 0
+set finished [expr {$escalation >= 8 && $violations >= 0 && $violations <= $left_max}]
 set until [expr {[info exists ::env(ROUTE_UNTIL)] ? $::env(ROUTE_UNTIL) : 1 << 40}]
 proc round_ends {} {
   global progress until
@@ -35,7 +44,7 @@ proc round_ends {} {
 # offset 0, below), and any pin that stopped an earlier try, which make lists
 # in route_progress.destroy before it runs the round again.
 source flow/route_access.tcl
-if {[file exists $progress.odb]} {
+if {[file exists $progress.odb] && !$finished} {
   set block [ord::get_db_block]
   set pins [access_pins 7 0]
   if {[file exists $progress.destroy]} {
@@ -83,6 +92,7 @@ set targeted [list \
 set offsets {-4 -1 -6 -2 0 -3 -5}
 set max_steps 64
 
+if {!$finished} {
 detailed_route -single_step_dr -verbose 1
 set steps [open $reports/route_steps.txt a]
 set start [clock seconds]
@@ -104,18 +114,28 @@ proc step {arguments} {
 # steps rip up at. The
 # first step of a session must keep its windows at offset 0, or the router
 # fails an assertion on the boundary pins of its windows.
+# A round, fresh or resumed, takes the targeted steps after its first one,
+# since they brought the most (29,712 to 1,969 in one step, runs, route
+# resume), and only then the shifted steps with rising costs.
+set round_start $step
 if {$step == 0} {
   set violations [step $initial]
 } else {
   set violations [step [list 7 0 3 $shape $shape $shape 0.95 $incremental_mode 1]]
 }
-while {$violations > 0 && ![round_ends]} {
+while {$violations > 0 && !$finished && ![round_ends]} {
   if {$step > $max_steps} {
     close $steps
-    error "detailed route not converged after $max_steps steps, $violations violations"
+    write_db $progress.new.odb
+    file rename -force $progress.new.odb $progress.odb
+    set file [open $progress.txt w]
+    puts $file [list $step $violations $escalation]
+    close $file
+    error "detailed route not converged after $max_steps steps, $violations violations (saved as route_progress.odb)"
   }
-  if {$step <= [llength $targeted]} {
-    set arguments [lindex $targeted [expr {$step - 1}]]
+  set in_round [expr {$step - $round_start}]
+  if {$in_round <= [llength $targeted]} {
+    set arguments [lindex $targeted [expr {$in_round - 1}]]
   } else {
     set offset [lindex $offsets [expr {$step % [llength $offsets]}]]
     set mode [expr {$escalation > 1 && $step % 2 ? $near_mode : $violation_mode}]
@@ -125,15 +145,18 @@ while {$violations > 0 && ![round_ends]} {
   }
   set before $violations
   set violations [step $arguments]
-  if {$step > [llength $targeted] + 1 && $violations > 19 * $before / 20 && $escalation < 8} {
+  if {$in_round > [llength $targeted] && $violations > 19 * $before / 20 && $escalation < 8} {
     set escalation [expr {2 * $escalation}]
   }
+  set stalled [expr {$escalation >= 8 && $violations >= $before ? $stalled + 1 : 0}]
+  set finished [expr {$stalled >= 3 && $violations <= $left_max}]
 }
 drt::step_end
 close $steps
+}
 
 # round saved, the next one starts in a new session
-if {$violations > 0} {
+if {$violations > 0 && !$finished} {
   write_db $progress.new.odb
   file rename -force $progress.new.odb $progress.odb
   set file [open $progress.txt w]
@@ -154,6 +177,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts $report "$open nets without wires"
+puts $report "$violations violations left to the ECO stage"
 close $report
 puts "droute: $open nets without wires"
 
