@@ -211,3 +211,13 @@ and fill. A record of each run that decided something is beside this file.
      - 29,712 after the resumed incremental step, 1,969 after the targeted step
      - as the four-lane rebuild
      - as the four-lane rebuild
+   * - 2026-12-25 route converged
+     - 4b86401 RTL, 4a8b85a route round, 93ffb94 route end
+     - detailed route and fill (route.odb); ECO not yet run
+     - as the four-lane rebuild
+     - as the four-lane rebuild
+     - as the four-lane rebuild
+     - 0 (GRT, 26.19% usage)
+     - 11,140 after the resumed incremental step, 7 after nine more steps, left to the ECO stage
+     - as the four-lane rebuild
+     - as the four-lane rebuild

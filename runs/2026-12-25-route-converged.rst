@@ -1,0 +1,112 @@
+Route converged
+===============
+
+The round saved by the route resume (runs, route resume: step 3, 1,969
+violations) ran on by `make route THREADS=8` at the route stage's 10 threads,
+with the route stage of 4a8b85a, until it converged. The route stage of
+93ffb94 then ended it and filled the rows.
+
+Round
+-----
+
+As in the run before, the round began by stripping the nets of the pins that
+``flow/route_access.tcl`` lists for the windows of the incremental step, and
+the step routed them again:
+
+.. code-block:: text
+
+   access_pins: 5547 of 459042 joined pins meet their wire outside the window of their access point (135726 routed nets, windows of 7 gcells at offsets 0)
+   droute: 5547 listed pins, wires of 4338 nets destroyed
+
+Steps of the round (``build/rcg/reports/route_steps.txt``; the minutes count
+from the start of the round's routing, after 9 minutes of loading, access
+check and pin access):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Arguments (size, offset, maze passes, costs, decay, mode, guide)
+     - Violations after
+     - Step time
+   * - 3
+     - 7 0 3 8 8 8 0.95 incremental 1
+     - 11,140
+     - 1 h 25 min
+   * - 4
+     - 7 0 8 16 32 32 0.95 at violations 0
+     - 1,458
+     - 1 h 45 min
+   * - 5
+     - 7 -3 8 16 32 32 0.95 at violations 0
+     - 163
+     - 36 min
+   * - 6
+     - 7 -5 8 16 32 32 0.95 at violations 0
+     - 9
+     - 12 min
+   * - 7
+     - 7 -4 8 16 32 32 0.95 at violations 0
+     - 7
+     - 9 min
+   * - 8 to 11
+     - offsets -1, -6, -2, 0; costs raised to 128, 256, 256; near violations every other step
+     - 7
+     - about 5 min each
+
+The incremental step left 11,140 violations, against 29,712 for the same
+step on the round before, since the saved wires were far cleaner. The router's
+check after step 4 and after step 6:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0      0     23      0     22      0      2      0
+   EOL                  0      0     14      0     10      0     10      0      0      0      1
+   Metal Spacing       43      0    138      0    200      0    107      0     25      0      8
+   Recheck              2      0    137      0    122      0     25      0      6      0      1
+   Short                0      1    155      7     94      2     52      0     12      0      3
+   eolKeepOut           0      0    126      0     33      0     71      0      3      0      3
+
+   Viol/Layer          M2     M3     M4
+   Metal Spacing        0      2      4
+   Short                1      0      2
+
+Seven violations (M4 spacing 4, M4 shorts 2, M3 spacing 1) then stood through
+five steps, the last at sixteen times the base costs. The round was ended by
+``route_progress.stop`` after step 11 and saved (step 12, 7 violations,
+escalation 8). It ran 4 h 40 min with a peak resident size of 49.0 GB
+(``route_*.time``) and up to 1.9 GB of swap in use at 10 threads.
+
+End of the route
+----------------
+
+The route stage of 93ffb94 ends a route whose costs have reached their top
+once three steps in a row have gained nothing, if at most 50 violations are
+left, and a saved round in that state ends the same way, without routing.
+Its next run read the saved round, found no net without wires, filled the
+rows with 746,240 filler cells and wrote ``route.odb``
+(``build/rcg/reports/route_open.txt``):
+
+.. code-block:: text
+
+   0 nets without wires
+   7 violations left to the ECO stage
+
+The same change makes a resumed round take the targeted steps after its
+incremental step, as a fresh round does. This round took the steps with
+raised costs instead, since the step count went on from the saved round.
+
+The seven violations are left to the ECO stage, whose route begins with an
+incremental step over every window and then rips up the nets at its
+violations, and to sign-off's routing check. Their places were not read: the
+router's report of markers was not written in the stepped route.
+
+Layout
+------
+
+``make build/rcg/route.gds build/rcg/route.png`` wrote the GDS (228 MB) and
+the layout picture, which is ``doc/layout.png``.
+
+Not run: the router's check of the filled database, the ECO route, the own
+checks and sign-off on this database.

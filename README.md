@@ -8,27 +8,24 @@ pyramid over AXI4 into a double-buffered tile memory of eight 256x128 SRAMs,
 and resampled by four bilinear lanes (LANES = 4) onto a 64-bit AXI4-Stream.
 It is one flat level on ASAP7, timed at 943 ps on core_clk.
 
-![Routed layout, run 2026-12-24 first sign-off (LANES = 8)](doc/layout.png)
+![Routed layout, run 2026-12-25 route converged (LANES = 4)](doc/layout.png)
 
 The design is not signed off. The last full sign-off run (runs, first
 sign-off) judged the routed database of the earlier eight-lane build and gave
 SIGNOFF FAIL on routing, LVS, DRC, slack, electrical and clock checks, all of
 them traced to a detailed route stopped after its first iteration and to an
 ECO stage that had not run. The design has since been rebuilt at LANES = 4
-with pin-access cells left out of synthesis and a new SRAM clock plan, and
-taken through the clock tree and global routing (runs, four-lane rebuild).
-Its detailed route has not yet ended: the first iteration leaves 33,260
-violations after 74 minutes, and each further pass over them takes one to two
-hours (runs, route in steps and rounds). The route stage therefore runs in
-rounds that each save the database. A saved round now continues: the pins on
-which the router stopped with DRT-1231 are found up front and their nets
-routed again (runs, route resume). The resumed round's incremental step leaves
-29,712 violations, and one step that rips up only the nets at violations
-then leaves 1,969 (M3 spacing the largest class), so the route is converging;
-the saved round goes on in the next `make route`.
-No routed four-lane database, ECO or sign-off run exists yet, so the sign-off
-figures below are still those of the eight-lane database. Open items are
-listed in `signoff/pending`.
+with pin-access cells left out of synthesis and a new SRAM clock plan (runs,
+four-lane rebuild), and its detailed route has converged: run in rounds that
+each save the database, it went from 33,260 violations after the first
+iteration to 7 (M4 spacing and shorts, one M3 spacing) that stood through
+five steps at rising costs, and the route stage then filled and saved the
+routed database with those 7 left to the ECO stage (runs, route in steps and
+rounds; route resume; route converged). The ECO stage now repairs and saves
+its database first and then routes it in steps as a resumed round does; it
+has not yet run to its end, and no own check or sign-off has yet run on a
+four-lane routed database, so the sign-off figures below are still those of
+the eight-lane database. Open items are listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -65,7 +62,7 @@ database of d86b222 (LANES = 8), the last run to reach sign-off.
 | no 256x256 instance in netlist or GDS | four-lane netlist clean; eight-lane routed netlist and GDS clean | `flow/checks/no_256x256.sh` |
 | static IR drop at most 3% per rail | eight-lane: 1.02% on VDD, 0.93% on VSS | runs: first sign-off |
 | full scan in 8 chains | eight-lane: shift simulation passes on the routed netlist (2,263 cycles) | `flow/scan/shift_sim.sh` on d86b222 |
-| signals on M1 to M7 | four-lane global route: 0 overflow, 26.19% usage; detailed route 33,260 violations after its first iteration, 1,969 after the resumed round's targeted step, not yet ended | runs: four-lane rebuild; route in steps and rounds; route resume |
+| signals on M1 to M7 | four-lane global route: 0 overflow, 26.19% usage; detailed route 33,260 violations after its first iteration, 7 at its end (left to the ECO stage) | runs: four-lane rebuild; route in steps and rounds; route resume; route converged |
 | coverage 90% of lines and branches | 100% of lines and of branches | `signoff run --only coverage` |
 | mutants | 30 of 30 over all modules, 19 of 20 in control logic (rs_busy stuck at 1 is not observable at any port) | `signoff run --only mutants` |
 
@@ -103,10 +100,12 @@ placed database to the floorplan and scan targets and the netlist to the
 four-state reset check in Icarus. `make place` goes on through timing repair
 and detailed placement, `make cts` and `make groute` through the clock tree and
 global routing, `make route` through detailed routing, in rounds
-that each save the database (`touch build/rcg/route_progress.stop` or
+that each save the database and end once the route converges or at most 50
+violations resist three steps at the top cost (`touch build/rcg/route_progress.stop` or
 `ROUTE_UNTIL=<seconds since 1970>` ends a round after its running step, and
 the next `make route` goes on from it), and `make final`
-through the ECO on the routed database. `make signoff` builds the GDS, the hand-off views
+through the ECO on the routed database (`make eco-repair` stops after its
+repair, whose database the ECO route then reads). `make signoff` builds the GDS, the hand-off views
 and the layout picture, runs the full sign-off and then the project's own
 checks (`make own-checks`), each of which `make own-checks-fail` shows failing
 on a bad input; `make signoff STAGE=route` judges the routed database before
