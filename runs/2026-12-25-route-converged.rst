@@ -108,5 +108,34 @@ Layout
 ``make build/rcg/route.gds build/rcg/route.png`` wrote the GDS (228 MB) and
 the layout picture, which is ``doc/layout.png``.
 
+Routed database on extracted parasitics
+---------------------------------------
+
+``make eco-repair`` began on ``route.odb``. The own clock balance check, one
+corner a session (``build/rcg/reports/eco_balance_*.txt``), and the ECO
+stage's own extraction and timing with both corners loaded
+(``eco_before.txt``, func mode with scan_en free, as the flow times it):
+
+.. code-block:: text
+
+   core_clk      351    272.6    252.1    289.5     37.4     10540    269.1     (ss: port registers, mean, earliest, latest, spread; all registers, mean)
+   cfg_clk       101    401.8    401.1    407.0      5.9      3840    406.7
+   core_clk less cfg_clk at the port registers: -129.2 ps       (ff: -74.4 ps)
+
+   ss setup wns -93.4 ps, tns -6044.5 ps
+   ss hold wns 6.8 ps, tns 0.0 ps
+   ff setup wns 203.3 ps, tns 0.0 ps
+   ff hold wns -3.7 ps, tns -13.8 ps
+
+The worst setup paths end in the projection unit's dot product
+(``u_project/dot_sum[25]``, -93.4 ps) and the merge window's area and
+oversize registers (-75.1 ps); the worst hold paths are scan inputs (SI) of
+the fetch and resampler registers. cfg_clk arrives 129.2 ps after core_clk at
+SS: the tree stage's nine delay buffers at the cfg_clk port matched core_clk
+on placement estimates (-12.1 ps), which put core_clk's trunk far later than
+extraction does, as on the eight-lane database. From one buffer measured at
+25.2 ps (SS) and 13.1 ps (FF), the ECO takes five of the nine out, for an
+expected -3.0 ps at SS and -8.9 ps at FF (``eco_balance.txt``).
+
 Not run: the router's check of the filled database, the ECO route, the own
 checks and sign-off on this database.
