@@ -137,5 +137,47 @@ extraction does, as on the eight-lane database. From one buffer measured at
 25.2 ps (SS) and 13.1 ps (FF), the ECO takes five of the nine out, for an
 expected -3.0 ps at SS and -8.9 ps at FF (``eco_balance.txt``).
 
+ECO repair
+----------
+
+The repair part of the ECO stage (``flow/eco.tcl`` of f597c92 and later) ran
+to its saved database ``eco_repair.odb`` in 21 min 38 s, with a peak
+resident size of 6.4 GB at 8 threads (``eco.time``). From its log:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 66 slew violations.
+   [INFO RSZ-0038] Inserted 67 buffers in 66 nets.
+   [INFO RSZ-0051] Resized 920 instances: 228 up, 0 up match, 0 down, 692 VT
+   [INFO RSZ-0043] Swapped pins on 164 instances.
+   [INFO RSZ-0049] Cloned 3 instances.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+       final |       0 |     920 |        0 |      3 |   164 |    +0.0% |  -25.121 |    -5788.5 |      -34.7 |      2 | u_project\/dot_sum\[25\]$_DFF_P_/D
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+   [INFO RSZ-0046] Found 467 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1708 hold buffers.
+   eco: 5365 nets to route again
+
+The slack after the repair (``eco_repaired.txt``), with the nets that the
+repair made or changed on the resizer's wire load estimate, the rest on the
+extraction:
+
+.. code-block:: text
+
+   ss setup wns -113.8 ps, tns -3193.6 ps
+   ss hold wns 14.6 ps, tns 0.0 ps
+   ff setup wns 196.1 ps, tns 0.0 ps
+   ff hold wns 5.0 ps, tns 0.0 ps
+
+The setup repair reached -25.1 ps in its own view and halved the total
+negative slack, but the figure after the hold repair reads -113.8 ps at SS.
+The 467 hold endpoints (-49.3 ps with the 5 ps margin) appeared once five
+cfg_clk delay buffers were taken out, and 1,708 buffers repaired them. Which
+paths the -113.8 ps are, and how much of it is the wire load estimate on the
+new nets, was not read: it is judged on extracted parasitics once the ECO
+route has run. The ECO route (``flow/eco_route.tcl``), which rewires the
+5,365 nets and takes up the 7 violations left by the route stage, did not
+run in this session.
+
 Not run: the router's check of the filled database, the ECO route, the own
-checks and sign-off on this database.
+checks and sign-off on the routed or the ECO database.
