@@ -176,8 +176,7 @@ cfg_clk delay buffers were taken out, and 1,708 buffers repaired them. Which
 paths the -113.8 ps are, and how much of it is the wire load estimate on the
 new nets, was not read: it is judged on extracted parasitics once the ECO
 route has run. The ECO route (``flow/eco_route.tcl``), which rewires the
-5,365 nets and takes up the 7 violations left by the route stage, did not
-run in this session.
+5,365 nets and takes up the 7 violations left by the route stage, has not yet run.
 
 Not run: the router's check of the filled database, the ECO route, the own
 checks and sign-off on the routed or the ECO database.
