@@ -5,12 +5,9 @@ set block [ord::get_db_block]
 
 source flow/eco_reports.tcl
 
-extract route
-report_slack $reports/eco_before.txt
-report_checks -corner ss -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 \
-  > $reports/eco_before_setup.txt
-report_checks -corner ff -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 \
-  > $reports/eco_before_hold.txt
+# parasitics of the routed database, extracted in a session of its own
+# (flow/eco_extract.tcl)
+read_parasitics route
 
 # where the repairs land, to know which wires to redo
 proc cell_places {block} {

@@ -8,9 +8,15 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 define_process_corner -ext_model_index 0 X
+# Extraction rewrites the routed wires in a form that the detailed router
+# reads as open pins, so a session that extracts saves no database after it.
 proc extract {name} {
   extract_parasitics -ext_model_file $::view/rcx_patterns.rules
   write_spef $::run/$name.spef
+  read_parasitics $name
+}
+
+proc read_parasitics {name} {
   foreach corner {ss ff} {
     read_spef -corner $corner $::run/$name.spef
   }

@@ -9,11 +9,12 @@
 # incremental iterations, each of which visits every window of the die.
 source flow/tree.tcl
 source flow/route_access.tcl
-source flow/eco_reports.tcl
 # the timing repair's SLVT cells take SLVT fill (DPL-0050 with LVT fill alone)
 set fill_cells_slvt {FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 load_tree_stage $run/eco_repair.odb
 read_tree_constraints
+# extraction setup needs the loaded design (RCX-0497 before it)
+source flow/eco_reports.tcl
 set block [ord::get_db_block]
 
 # Pins whose saved wire joins them in another window than their access point

@@ -131,7 +131,7 @@ $(RUN_DIR)/route.odb: $(RUN_DIR)/route.hash
 # The repair (flow/eco.tcl) saves its database before the route
 # (flow/eco_route.tcl), so that a stopped route reruns only itself.
 $(RUN_DIR)/eco_repair.hash: $(RUN_DIR)/route.odb FORCE
-	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/route_settings.tcl flow/eco.tcl flow/eco_reports.tcl flow/checks/clock_balance.tcl $(SDC_FUNC),$(THREADS))
+	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/route_settings.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_reports.tcl flow/checks/clock_balance.tcl $(SDC_FUNC),$(THREADS))
 
 # The clock balance check fails above 20 ps, which is what the ECO corrects,
 # so only its crash stops the stage here.
@@ -142,6 +142,7 @@ $(RUN_DIR)/eco_repair.odb: $(RUN_DIR)/eco_repair.hash
 	  test $$? -le 1 || exit 1; \
 	done
 	rm -f $(RUN_DIR)/eco_route.destroy
+	$(OPENROAD) -log $(LOG)/eco_extract.log flow/eco_extract.tcl
 	/usr/bin/time -v -o $(LOG)/eco.time $(OPENROAD) -log $(LOG)/eco.log flow/eco.tcl
 
 $(RUN_DIR)/final.hash: $(RUN_DIR)/eco_repair.odb FORCE
