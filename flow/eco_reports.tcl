@@ -33,3 +33,11 @@ proc report_slack {file} {
   close $report
 }
 
+# worst slack of both corners, and the ten worst setup and hold endpoints
+proc report_stage {name} {
+  report_slack $::reports/eco_$name.txt
+  report_checks -corner ss -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 \
+    > $::reports/eco_${name}_setup.txt
+  report_checks -corner ff -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 \
+    > $::reports/eco_${name}_hold.txt
+}

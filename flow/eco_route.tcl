@@ -97,10 +97,6 @@ connect_supplies
 write_db $run/final.odb
 
 extract final
-report_slack $reports/eco_after.txt
-report_checks -corner ss -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 \
-  > $reports/eco_after_setup.txt
-report_checks -corner ff -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 \
-  > $reports/eco_after_hold.txt
+report_stage after
 report_sram_clocks $reports/eco_sram_clocks.txt
 report_clock_latency -digits 1 > $reports/eco_latency.txt
