@@ -25,7 +25,7 @@ xcheck:
 # STAGE=route judges the routed database before its ECO.
 STAGE ?= final
 STAGE_CHECKS := $(if $(filter final,$(STAGE)),,FINAL_ODB=$(RUN_DIR)/$(STAGE).odb FINAL_GDS=$(RUN_DIR)/$(STAGE).gds FINAL_V=$(RUN_DIR)/$(STAGE).v)
-signoff: $(RUN_DIR)/$(STAGE).gds $(RUN_DIR)/$(STAGE).png $(if $(filter final,$(STAGE)),views,$(RUN_DIR)/$(STAGE).v)
+signoff: $(RUN_DIR)/$(STAGE).gds $(RUN_DIR)/$(STAGE).png views $(if $(filter final,$(STAGE)),,$(RUN_DIR)/$(STAGE).v)
 	$(SIGNOFF) -D stage=$(STAGE) --out build/signoff/rcg; \
 	status=$$?; $(MAKE) own-checks own-checks-fail $(STAGE_CHECKS) && exit $$status
 

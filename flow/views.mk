@@ -1,3 +1,5 @@
+# views of the ECO's database, or with STAGE=route of the routed one before it
+STAGE ?= final
 VIEWS := $(RUN_DIR)/views
 ABSTRACT_VIEWS := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v
 CORNER_VIEWS := $(foreach corner,ss ff,$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
@@ -20,24 +22,24 @@ $(RUN_DIR)/%.gds: $(RUN_DIR)/gds_%.hash
 	flow/checks/no_256x256.sh $@
 
 # abstract, netlists, parasitics and timing models
-$(RUN_DIR)/views.hash: $(RUN_DIR)/final.odb FORCE
+$(RUN_DIR)/views.hash: $(RUN_DIR)/$(STAGE).odb FORCE
 	$(call stamp,$< flow/views.tcl flow/config.tcl flow/settings.tcl $(SDC_FUNC),)
 
 $(ABSTRACT_VIEWS) &: $(RUN_DIR)/views.hash
-	VIEW=abstract $(OPENROAD) -log $(LOG)/views_abstract.log flow/views.tcl
+	VIEW=abstract VIEW_STAGE=$(STAGE) $(OPENROAD) -log $(LOG)/views_abstract.log flow/views.tcl
 
 $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(RUN_DIR)/views.hash
-	VIEW=$* $(OPENROAD) -log $(LOG)/views_$*.log flow/views.tcl
+	VIEW=$* VIEW_STAGE=$(STAGE) $(OPENROAD) -log $(LOG)/views_$*.log flow/views.tcl
 
 # abstract against the database
-$(VIEWS)/abstract_check.txt: $(RUN_DIR)/final.odb $(VIEWS)/$(DESIGN).lef flow/checks/abstract.py
-	$(ODB_PYTHON) flow/checks/abstract.py $(RUN_DIR)/final.odb $(VIEWS)/$(DESIGN).lef > $(LOG)/check_abstract.log 2>&1 \
+$(VIEWS)/abstract_check.txt: $(RUN_DIR)/$(STAGE).odb $(VIEWS)/$(DESIGN).lef flow/checks/abstract.py
+	$(ODB_PYTHON) flow/checks/abstract.py $(RUN_DIR)/$(STAGE).odb $(VIEWS)/$(DESIGN).lef > $(LOG)/check_abstract.log 2>&1 \
 	  || { grep -v -e '^\[' -e '^swig' $(LOG)/check_abstract.log; exit 1; }
 	grep -v -e '^\[' -e '^swig' $(LOG)/check_abstract.log > $@
 
 # pin orders for the neighbors, checked against the order files and the abstract
-$(PIN_TABLES) &: $(RUN_DIR)/final.odb $(VIEWS)/$(DESIGN).lef flow/pins/tables.py flow/pins/south.txt flow/pins/north.txt
-	$(ODB_PYTHON) flow/pins/tables.py $(RUN_DIR)/final.odb $(VIEWS)/$(DESIGN).lef flow/pins/south.txt flow/pins/north.txt doc
+$(PIN_TABLES) &: $(RUN_DIR)/$(STAGE).odb $(VIEWS)/$(DESIGN).lef flow/pins/tables.py flow/pins/south.txt flow/pins/north.txt
+	$(ODB_PYTHON) flow/pins/tables.py $(RUN_DIR)/$(STAGE).odb $(VIEWS)/$(DESIGN).lef flow/pins/south.txt flow/pins/north.txt doc
 
 # constraints by mode
 $(VIEWS)/$(DESIGN)_func.sdc: $(SDC_FUNC)
@@ -66,8 +68,8 @@ $(RUN_DIR)/congestion.png: $(RUN_DIR)/congestion_picture.hash
 	convert $(RUN_DIR)/congestion_full.png -resize 1000x -colors 32 $@
 	rm $(RUN_DIR)/congestion_full.png
 
-gds: $(RUN_DIR)/final.gds
-views: $(RUN_DIR)/final.gds $(ABSTRACT_VIEWS) $(VIEWS)/abstract_check.txt $(CORNER_VIEWS) $(SDC_VIEWS)
+gds: $(RUN_DIR)/$(STAGE).gds
+views: $(RUN_DIR)/$(STAGE).gds $(ABSTRACT_VIEWS) $(VIEWS)/abstract_check.txt $(CORNER_VIEWS) $(SDC_VIEWS)
 pin-tables: $(PIN_TABLES)
 
 # committed copies of the abstract and the timing models, which sign-off

@@ -120,6 +120,6 @@ $(BAD_DIR)/south.txt: flow/pins/south.txt
 	! cmp -s $< $@
 
 views-fail: $(BAD_DIR)/abstract_pin.lef $(BAD_DIR)/abstract_obstruction.lef $(BAD_DIR)/south.txt
-	$(call must_fail,abstract_pin,det_data[5] is a port of the database but no pin of the abstract,$(ODB_PYTHON) flow/checks/abstract.py $(RUN_DIR)/final.odb $(BAD_DIR)/abstract_pin.lef)
-	$(call must_fail,abstract_obstruction,M6 carries,$(ODB_PYTHON) flow/checks/abstract.py $(RUN_DIR)/final.odb $(BAD_DIR)/abstract_obstruction.lef)
-	$(call must_fail,pin_order,south edge differs from $(BAD_DIR)/south.txt,$(ODB_PYTHON) flow/pins/tables.py $(RUN_DIR)/final.odb $(VIEWS)/$(DESIGN).lef $(BAD_DIR)/south.txt flow/pins/north.txt $(BAD_DIR))
+	$(call must_fail,abstract_pin,det_data[5] is a port of the database but no pin of the abstract,$(ODB_PYTHON) flow/checks/abstract.py $(FINAL_ODB) $(BAD_DIR)/abstract_pin.lef)
+	$(call must_fail,abstract_obstruction,M6 carries,$(ODB_PYTHON) flow/checks/abstract.py $(FINAL_ODB) $(BAD_DIR)/abstract_obstruction.lef)
+	$(call must_fail,pin_order,south edge differs from $(BAD_DIR)/south.txt,$(ODB_PYTHON) flow/pins/tables.py $(FINAL_ODB) $(VIEWS)/$(DESIGN).lef $(BAD_DIR)/south.txt flow/pins/north.txt $(BAD_DIR))
