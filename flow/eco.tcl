@@ -113,7 +113,12 @@ for {set count 0} {$count > $best} {incr count -1} {
 }
 
 allow_slvt
+# The func SDC holds test_mode at 0, which hides the slew of its net to every
+# clock gate's test enable (150 pins over the limit at sign-off), so its net is
+# repaired free, as at placement.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns 100 -max_passes 100 -max_iterations 2000 -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 

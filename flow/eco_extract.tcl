@@ -5,3 +5,4 @@ source flow/eco_reports.tcl
 
 extract route
 report_stage before
+report_sram_clocks $reports/eco_sram_clocks_before.txt
