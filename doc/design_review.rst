@@ -100,8 +100,11 @@ First round
        every SRAM is clocked 118 to 163 ps at SS and 62 to 81 ps at FF ahead
        of its earliest input register and no hold buffer sits ahead of an
        SRAM input, against 5,228 in the eight-lane build (runs, four-lane
-       rebuild). Not yet measured on extracted parasitics of a routed
-       database, which the ECO stage reports (open item macro_clock).
+       rebuild). On extracted parasitics of the routed database the SRAMs
+       lead by 95.3 to 148.4 ps at SS and 46.9 to 75.8 ps at FF, one of them
+       3.1 ps short of its 50 ps hold at FF, and no SRAM input misses hold at
+       sign-off (runs, sign-off of the routed database; open item
+       macro_clock).
    * - R11
      - The chip grid's drop adds to the block's 3%.
      - serious as reported
@@ -110,7 +113,9 @@ First round
        integration notes state the feed-point pitch and the block's current.
      - IR drop run with those feed points: sign-off's ir check on the routed
        database of d86b222 reads 1.02% on VDD and 0.93% on VSS, static, with
-       the SRAMs' power taken from their views (runs, first sign-off)
+       the SRAMs' power taken from their views (runs, first sign-off); on the
+       routed four-lane database, 0.84% on VDD and 0.78% on VSS at 67.2 mW
+       (runs, sign-off of the routed database)
 
 Second round
 ------------

@@ -221,3 +221,23 @@ and fill. A record of each run that decided something is beside this file.
      - 11,140 after the resumed incremental step, 7 after nine more steps, left to the ECO stage
      - as the four-lane rebuild
      - as the four-lane rebuild
+   * - 2026-12-25 ECO route
+     - 795b578
+     - ECO repair and its route; stopped in the incremental step (segmentation fault)
+     - not measured
+     - not measured
+     - not measured
+     - 0 (GRT, 26.19% usage)
+     - 4,007,605 after the incremental step, from wires that extraction had rewritten
+     - as the route converged
+     - as the route converged
+   * - 2026-12-25 sign-off of the routed database
+     - 795b578 (database of 93ffb94)
+     - full sign-off run and own checks on route.odb, views
+     - -93.4 (sign-off, func SS, extracted)
+     - -6.67
+     - -3.7 ps at FF in func and shift (sign-off, extracted)
+     - 0 (GRT, 26.19% usage)
+     - sign-off: 6 router violations, 2 LVS shorts, 6 DRC markers on M4
+     - 135,414 standard cells
+     - 18,113.5 (sign-off)
