@@ -10,22 +10,24 @@ It is one flat level on ASAP7, timed at 943 ps on core_clk.
 
 ![Routed layout, run 2026-12-25 route converged (LANES = 4)](doc/layout.png)
 
-The design is not signed off. The last full sign-off run (runs, first
-sign-off) judged the routed database of the earlier eight-lane build and gave
-SIGNOFF FAIL on routing, LVS, DRC, slack, electrical and clock checks, all of
-them traced to a detailed route stopped after its first iteration and to an
-ECO stage that had not run. The design has since been rebuilt at LANES = 4
-with pin-access cells left out of synthesis and a new SRAM clock plan (runs,
-four-lane rebuild), and its detailed route has converged: run in rounds that
-each save the database, it went from 33,260 violations after the first
-iteration to 7 (M4 spacing and shorts, one M3 spacing) that stood through
-five steps at rising costs, and the route stage then filled and saved the
-routed database with those 7 left to the ECO stage (runs, route in steps and
-rounds; route resume; route converged). The ECO stage now repairs and saves
-its database first and then routes it in steps as a resumed round does; it
-has not yet run to its end, and no own check or sign-off has yet run on a
-four-lane routed database, so the sign-off figures below are still those of
-the eight-lane database. Open items are listed in `signoff/pending`.
+Release 1.0 hands over the routed four-lane database before its ECO, and the
+design is not signed off. Its figures come from the sign-off run from 795b578
+on the route stage's database of 93ffb94. The sign-off run on that database
+(runs, sign-off of the routed database) passes the function, logic, power,
+grid and placement checks and gives SIGNOFF OPEN: what fails is on the pending
+list. Setup misses by 93.4 ps at SS, on a projection path whose launch clock
+runs 92.5 ps later than its capture clock. Hold misses by 3.7 ps at FF on six
+scan inputs. 463 pins exceed the slew limit at SS, 150 of them on the
+test_mode net. The detailed route left 7 violations, and sign-off finds them
+as two shorts of power to clock nets, six DRC markers on M4 and six routing
+violations, all between the supplies and gated clock nets of the register
+file. The cfg_clk port registers are clocked 129.2 ps after the core_clk ones
+at SS. The ECO stage, which repairs these on extracted parasitics and routes
+the repair, has not yet completed a routed database: its first route read the
+repaired database as 14,837 nets with open pins, because the repair had saved
+wires that extraction had rewritten, and the fix has not yet run to a routed
+database (runs, ECO route). Open items are listed in `signoff/pending`, and
+the release notes (Release 1.0) give the views and the verdict.
 
 ## RTL freeze
 
@@ -42,29 +44,32 @@ from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures marked "eight-lane" come from the first sign-off run on the routed
-database of d86b222 (LANES = 8), the last run to reach sign-off.
+Figures marked "sign-off" come from the sign-off run on the routed four-lane
+database before its ECO (runs, sign-off of the routed database), run from
+795b578 on the route stage's database of 93ffb94.
 
 | Target (requirements) | Result | Run |
 |---|---|---|
-| core_clk 943 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | four-lane: -8.4 ps at placement (ideal clocks), -243.1 ps at global route before its repair; eight-lane sign-off: -97.0 ps at SS on extracted parasitics, 396 endpoints | runs: four-lane rebuild; first sign-off |
-| cfg_clk 1,886 ps, rdr_clk 2,500 ps | eight-lane sign-off: cfg_clk -10.0 ps on one clock-gating check, rdr_clk +1,270.4 ps | runs: first sign-off |
-| hold 8 ps at FF | eight-lane sign-off: -1.9 ps at FF in func and shift (6 endpoints) | runs: first sign-off |
-| cfg_clk balanced to core_clk | four-lane tree stage, placement estimate: -12.1 ps at SS, +4.0 ps at FF; eight-lane extracted: 128.7 ps at SS, 74.2 ps at FF (bar 20 ps) | `flow/cts.tcl` report; `flow/checks/clock_balance.tcl` on d86b222 |
-| SRAMs clocked ahead of their input registers (design review R10) | four-lane tree stage: 118 to 163 ps at SS and 62 to 81 ps at FF ahead, no hold buffer at SRAM inputs | runs: four-lane rebuild |
+| core_clk 943 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | sign-off: -93.4 ps at SS on extracted parasitics, 286 endpoints, TNS -6.67 ns | runs: sign-off of the routed database |
+| cfg_clk 1,886 ps, rdr_clk 2,500 ps | sign-off: no miss on either clock beyond the core_clk paths above | same |
+| hold 8 ps at FF | sign-off: -3.7 ps at FF in func and shift, on scan inputs (6 endpoints) | same |
+| cfg_clk balanced to core_clk within 20 ps | 129.2 ps at SS, 74.4 ps at FF between the port registers' means (miss) | `flow/checks/clock_balance.tcl` on the routed database |
+| clock port skew and slew | sign-off: core_clk port skew 53.0 ps at SS (at most 47.2), clock slew 102.9 ps at TT on 19 pins (at most 60) | runs: sign-off of the routed database |
+| SRAMs clocked ahead of their input registers by their 50 ps hold (design review R10) | extracted: 95.3 to 148.4 ps ahead at SS, 46.9 to 75.8 ps at FF (one SRAM 3.1 ps short) | `flow/eco_extract.tcl` on the routed database |
 | crop interval 4,096 / LANES cycles | 1,024 cycles at LANES = 4, at a read latency of 242 cycles | bench `workload` |
 | read-to-beat at most 8 cycles | 7 | same |
 | projection at one pair every 3 cycles | 3.001 cycles a pair over 508 pairs | bench `projection_rate` |
 | projection within 0.25 pixel of floating point | 0.0848 pixel worst | `python3 model/wordlength.py` |
-| about 50,000 placed cells | 126,501 synthesized and 128,598 placed at LANES = 4; the specification's size section gives the cause | runs: four-lane rebuild |
-| outline 3:1, 50% starting utilization | 401.760 x 133.920 um core, 50.10% at floorplan | `flow/checks/utilization.tcl` on the four-lane rebuild |
-| SLVT at most 25% of cells | 0.5% at placement (605 of 128,598); eight-lane routed: 2.8% | place report; `flow/checks/vt_mix.tcl` on d86b222 |
-| no 256x256 instance in netlist or GDS | four-lane netlist clean; eight-lane routed netlist and GDS clean | `flow/checks/no_256x256.sh` |
-| static IR drop at most 3% per rail | eight-lane: 1.02% on VDD, 0.93% on VSS | runs: first sign-off |
-| full scan in 8 chains | eight-lane: shift simulation passes on the routed netlist (2,263 cycles) | `flow/scan/shift_sim.sh` on d86b222 |
-| signals on M1 to M7 | four-lane global route: 0 overflow, 26.19% usage; detailed route 33,260 violations after its first iteration, 7 at its end (left to the ECO stage) | runs: four-lane rebuild; route in steps and rounds; route resume; route converged |
-| coverage 90% of lines and branches | 100% of lines and of branches | `signoff run --only coverage` |
-| mutants | 30 of 30 over all modules, 19 of 20 in control logic (rs_busy stuck at 1 is not observable at any port) | `signoff run --only mutants` |
+| about 50,000 placed cells | 126,501 synthesized; 135,414 standard cells in the routed database, without SRAMs, taps and fill; the specification's size section gives the cause | runs: four-lane rebuild; `flow/checks/vt_mix.tcl` on the routed database |
+| outline 3:1, 50% starting utilization | 401.760 x 133.920 um core, 50.10% at floorplan | `flow/checks/utilization.tcl` |
+| SLVT at most 25% of cells | 2.9% of 135,414 cells in the routed database | `flow/checks/vt_mix.tcl` on the routed database |
+| no 256x256 instance in netlist or GDS | routed netlist and GDS clean | `flow/checks/no_256x256.sh` on the routed database |
+| slew at most 320 ps | sign-off: 463 pins over at SS, worst 677 ps, 150 of them on the test_mode net | runs: sign-off of the routed database |
+| static IR drop at most 3% per rail | sign-off: 0.84% on VDD, 0.78% on VSS, at 67.2 mW | same |
+| full scan in 8 chains | shift simulation passes on the routed netlist, 2,170 cycles through chains of 1,114 to 2,106 flops | `flow/scan/shift_sim.sh` on the routed netlist |
+| signals on M1 to M7, clean route, DRC and LVS | detailed route: 7 violations left; sign-off: 6 routing violations between the supplies and register-file clock nets, 2 LVS shorts of VDD and VSS to two clock nets, 6 DRC markers on M4 in the 115 windows drawn | runs: route converged; sign-off of the routed database |
+| coverage 90% of lines and branches | 100% of lines and of branches | sign-off `coverage` |
+| mutants | 30 of 30 over all modules, 19 of 20 in control logic (rs_busy stuck at 1 is not observable at any port) | sign-off `mutants` |
 
 ## Layout of the repository
 
@@ -110,7 +115,8 @@ and the layout picture, runs the full sign-off and then the project's own
 checks (`make own-checks`), each of which `make own-checks-fail` shows failing
 on a bad input; `make signoff STAGE=route` judges the routed database before
 its ECO. `make views` builds the hand-off views from the final database and
-checks the abstract against it. `make views-commit` copies the abstract and the
+checks the abstract against it, and `make views STAGE=route` does the same
+for the routed database before the ECO, as release 1.0 does. `make views-commit` copies the abstract and the
 two timing models into `views/`, where sign-off compares them with the built
 ones, and regenerates the pin tables of the integration notes (`make
 pin-tables`), which are checked against the neighbors' order files and the
