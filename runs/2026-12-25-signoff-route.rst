@@ -155,6 +155,16 @@ on placement estimates; on extracted parasitics they stand 92.5 ps apart:
    -------------------------------------------------------------------------------------
                                           -0.0934   slack (VIOLATED)
 
+A probe session on the same database and parasitics took the pair_clk gate's
+clock from ahead of its four delay buffers (clknet_2_0_0_core_clk). The path
+to dot_sum[25] then read -43.8 ps, with the moved pin's new wire unextracted,
+but the next paths (dot_rows[1082] of the projection, oversize_q and
+span_y_q of the merge unit) still missed by up to 75.2 ps, and the earlier
+launch broke hold at FF by up to 64.1 ps on the projection's id1 registers
+and 68.2 ps on a scan input. The change alone therefore does not close setup,
+and it is not in the ECO script. The paths at -75 ps must be read next for
+the same kind of skew.
+
 Hold. The six misses are scan inputs between neighbouring flops whose clocks
 come from different branches, as on the worst one:
 
