@@ -68,10 +68,26 @@ before the repair and saves no database. The repair reads that SPEF for both
 corners. The ECO route still extracts, but only after it has saved
 ``final.odb``. The view scripts and the own checks extract without saving.
 
+The repair then ran again with the fix, and with test_mode left free during
+its slew repair (runs, sign-off of the routed database). Its saved database
+now keeps the route stage's wires: the same 15 nets that the failed route had
+read as open have the same wire entries and lengths as in route.odb
+(``_096904_``: 28 entries, length 69), and the database shrank from 314.5 MB
+to 238.8 MB. The repair found 71 nets over the slew limit (66 before, with
+test_mode held) and inserted 69 buffers; the rest of its report is unchanged:
+
+.. code-block:: text
+
+   5369 nets on new, moved or resized cells or with changed pins lost their wires
+   ss setup wns -113.8 ps, tns -3193.6 ps
+   ss hold wns 14.6 ps, tns 0.0 ps
+   ff hold wns 5.0 ps, tns 0.0 ps
+   -5 buffers, expected slow corner -3.0 ps, fast corner -8.9 ps
+
 What did not run
 ----------------
 
 No ECO database was routed, so there is no ``final.odb`` and no figure after
-the ECO. The repair and its route must run again with the fix. The sign-off
+the ECO. The route of the repaired database is the next run. The sign-off
 run of this session therefore judged the routed database before its ECO
 (runs, sign-off of the routed database).
