@@ -85,6 +85,11 @@ The own checks on the same database:
    * - four-state reset simulation (RTL, Icarus)
      - pass
 
+`make -k own-checks-fail` showed each of them failing on its bad input: 44.32%
+utilization, 35.3% SLVT, cfg_clk 956.9 and 536.1 ps apart, irq on the east
+edge, a 256x256 cell in the netlist and by name and footprint in the GDS, 64
+of 1,878 shifted bits wrong, and 352 cycles with an unknown control output.
+
 Causes
 ------
 
