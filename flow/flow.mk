@@ -148,18 +148,29 @@ $(RUN_DIR)/eco_repair.odb: $(RUN_DIR)/eco_repair.hash
 $(RUN_DIR)/final.hash: $(RUN_DIR)/eco_repair.odb FORCE
 	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/eco_route.tcl flow/eco_reports.tcl flow/route_access.tcl $(SDC_FUNC),$(ROUTE_THREADS))
 
-# A try that stops with DRT-1231 names a pin, whose net the next try routes
-# anew (eco_route.destroy, cleared by each new repair).
+# Each round of the ECO route saves its database (eco_route_progress.odb) and
+# ends, and the next one goes on from it, as in the route stage. A saved round
+# is kept only while the stage's inputs stand. A round that stops with
+# DRT-1231 names a pin, whose net the next round routes anew
+# (eco_route.destroy, cleared by each new repair). The file
+# eco_route_progress.stop ends the round after its running step, and
+# ECO_UNTIL (seconds since 1970) does the same at a time.
 $(RUN_DIR)/final.odb: $(RUN_DIR)/final.hash
-	for try in 1 2 3 4 5; do \
-	  if /usr/bin/time -v -o $(LOG)/eco_route_$$try.time $(OPENROAD_ROUTE) -log $(LOG)/eco_route_$$try.log flow/eco_route.tcl; then \
-	    exit 0; \
+	cmp -s $< $(RUN_DIR)/eco_route_progress.hash || rm -f $(RUN_DIR)/eco_route_progress.*
+	cp $< $(RUN_DIR)/eco_route_progress.hash
+	rm -f $(RUN_DIR)/eco_route_progress.stop
+	for round in $$(seq 1 10); do \
+	  name=eco_route_$$(date +%m%d_%H%M); \
+	  if ! /usr/bin/time -v -o $(LOG)/$$name.time $(OPENROAD_ROUTE) -log $(LOG)/$$name.log flow/eco_route.tcl; then \
+	    pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LOG)/$$name.log); \
+	    test -n "$$pins" || exit 1; \
+	    echo "$$pins" >> $(RUN_DIR)/eco_route.destroy; \
 	  fi; \
-	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LOG)/eco_route_$$try.log); \
-	  test -n "$$pins" || exit 1; \
-	  echo "$$pins" >> $(RUN_DIR)/eco_route.destroy; \
+	  test -f $@ && break; \
+	  if test -f $(RUN_DIR)/eco_route_progress.stop; then echo "eco_route: round saved, stopped by eco_route_progress.stop"; exit 1; fi; \
+	  if test -n "$$ECO_UNTIL" && test $$(date +%s) -ge "$$ECO_UNTIL"; then echo "eco_route: round saved, ECO_UNTIL passed"; exit 1; fi; \
 	done; \
-	exit 1
+	test -f $@
 
 # placement reports and picture
 $(RUN_DIR)/report.hash: $(RUN_DIR)/place.odb FORCE

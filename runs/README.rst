@@ -241,3 +241,13 @@ and fill. A record of each run that decided something is beside this file.
      - sign-off: 6 router violations, 2 LVS shorts, 6 DRC markers on M4
      - 135,414 standard cells
      - 18,113.5 (sign-off)
+   * - 2026-12-25 ECO route in rounds
+     - 0fe339d (repair of 54f3c0c)
+     - ECO route of the repaired database; stopped in its third step with DRT-1231, nothing saved
+     - not measured
+     - not measured
+     - not measured
+     - 0 (GRT, 26.19% usage)
+     - 22,625 after the incremental step, 942 after the first targeted step
+     - as the route converged, with 69 slew and 1,708 hold buffers
+     - not measured

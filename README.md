@@ -23,10 +23,14 @@ as two shorts of power to clock nets, six DRC markers on M4 and six routing
 violations, all between the supplies and gated clock nets of the register
 file. The cfg_clk port registers are clocked 129.2 ps after the core_clk ones
 at SS. The ECO stage, which repairs these on extracted parasitics and routes
-the repair, has not yet completed a routed database: its first route read the
-repaired database as 14,837 nets with open pins, because the repair had saved
-wires that extraction had rewritten, and the fix has not yet run to a routed
-database (runs, ECO route). Open items are listed in `signoff/pending`, and
+the repair, has not yet completed a routed database. Its first route read
+the repaired database as 14,837 nets with open pins, because the repair had
+saved wires that extraction had rewritten (runs, ECO route). With that fixed,
+its second route took the violations from 22,625 after the incremental step
+to 942 after the first targeted step, and then stopped in its third step on
+a pin without access point (DRT-1231) after 3 h 30 min, with nothing saved;
+the ECO route now runs in saved rounds, as the route stage does, and has not
+yet run so (runs, ECO route in rounds). Open items are listed in `signoff/pending`, and
 the release notes (Release 1.0) give the views and the verdict.
 
 ## RTL freeze
@@ -110,7 +114,9 @@ violations resist three steps at the top cost (`touch build/rcg/route_progress.s
 `ROUTE_UNTIL=<seconds since 1970>` ends a round after its running step, and
 the next `make route` goes on from it), and `make final`
 through the ECO on the routed database (`make eco-repair` stops after its
-repair, whose database the ECO route then reads). `make signoff` builds the GDS, the hand-off views
+repair, whose database the ECO route then reads; the ECO route also runs in
+saved rounds, ended by `touch build/rcg/eco_route_progress.stop` or
+`ECO_UNTIL=<seconds since 1970>`). `make signoff` builds the GDS, the hand-off views
 and the layout picture, runs the full sign-off and then the project's own
 checks (`make own-checks`), each of which `make own-checks-fail` shows failing
 on a bad input; `make signoff STAGE=route` judges the routed database before
