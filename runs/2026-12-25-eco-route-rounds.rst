@@ -52,10 +52,19 @@ steps at the top cost, and sign-off's routing check reports what is left.
 The round logic ran with the router's four commands replaced by stubs on the
 repaired database: a step stopped at the second call gave a saved round at
 step 1 with its 100 violations, and the next round loaded it, stripped the
-listed pins, and ended after three stalled steps at the top cost. It has not
-yet run with the router, and whether the router writes a usable database
-after a step that stopped is not known until then: if it does not, the next
-round starts from the repair as before.
+listed pins, and ended after three stalled steps at the top cost. With the router,
+a first round ran from 5be9329 (`ECO_UNTIL` set 45 minutes ahead, so that
+the round ended after its first step):
+
+.. code-block:: text
+
+   step  0  7 0 3 8 8 8 0.95 3 1                       22626 violations    80 min
+   eco_route: round saved, ECO_UNTIL passed
+
+It saved ``eco_route_progress.odb`` (245.7 MB) after 1 h 31 min at a peak of
+46.0 GiB resident, which the next round resumes. Whether the router writes a
+usable database after a step that stopped has not been seen yet: if it does
+not, the next round starts from the last saved one or from the repair.
 
 Cost
 ----

@@ -29,8 +29,9 @@ saved wires that extraction had rewritten (runs, ECO route). With that fixed,
 its second route took the violations from 22,625 after the incremental step
 to 942 after the first targeted step, and then stopped in its third step on
 a pin without access point (DRT-1231) after 3 h 30 min, with nothing saved;
-the ECO route now runs in saved rounds, as the route stage does, and has not
-yet run so (runs, ECO route in rounds). Open items are listed in `signoff/pending`, and
+the ECO route now runs in saved rounds, as the route stage does, and its
+first round saved the database after the incremental step (22,626
+violations), from which the next round goes on (runs, ECO route in rounds). Open items are listed in `signoff/pending`, and
 the release notes (Release 1.0) give the views and the verdict.
 
 ## RTL freeze
