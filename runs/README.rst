@@ -251,3 +251,13 @@ and fill. A record of each run that decided something is beside this file.
      - 22,625 after the incremental step, 942 after the first targeted step
      - as the route converged, with 69 slew and 1,708 hold buffers
      - not measured
+   * - 2026-12-26 ECO route, second round
+     - c9a4cff (repair of 54f3c0c)
+     - ECO route of the repaired database, resumed; saved after step 9 with 19 violations (stop file)
+     - not measured
+     - not measured
+     - not measured
+     - 0 (GRT, 26.19% usage)
+     - 20,784 after the incremental step, 19 after eight more steps
+     - as the route converged, with 69 slew and 1,708 hold buffers
+     - not measured

@@ -23,15 +23,12 @@ as two shorts of power to clock nets, six DRC markers on M4 and six routing
 violations, all between the supplies and gated clock nets of the register
 file. The cfg_clk port registers are clocked 129.2 ps after the core_clk ones
 at SS. The ECO stage, which repairs these on extracted parasitics and routes
-the repair, has not yet completed a routed database. Its first route read
-the repaired database as 14,837 nets with open pins, because the repair had
-saved wires that extraction had rewritten (runs, ECO route). With that fixed,
-its second route took the violations from 22,625 after the incremental step
-to 942 after the first targeted step, and then stopped in its third step on
-a pin without access point (DRT-1231) after 3 h 30 min, with nothing saved;
-the ECO route now runs in saved rounds, as the route stage does, and its
-first round saved the database after the incremental step (22,626
-violations), from which the next round goes on (runs, ECO route in rounds). Open items are listed in `signoff/pending`, and
+the repair, has not yet completed a routed database. Its route runs in
+saved rounds (runs, ECO route in rounds). The second round took the
+violations from 20,784 after its incremental step to 19 after eight more
+steps, in 5 h 11 min, and was saved for the next round (runs, ECO route,
+second round): the route and the sign-off run after it take longer than one
+working session together. Open items are listed in `signoff/pending`, and
 the release notes (Release 1.0) give the views and the verdict.
 
 ## RTL freeze
