@@ -333,7 +333,21 @@ module rcg
   logic regs_rvalid;
   logic regs_irq;
 
-  // no AXI4-Lite handshake or interrupt while the cfg domain is in reset
+  // No AXI4-Lite handshake or interrupt while the cfg domain is in reset. The
+  // register file's own reset follows two cfg_clk edges later, so its valid
+  // and ready inputs are masked in the same way: it completes a handshake
+  // only at an edge at which the port shows one.
+  logic regs_awvalid;
+  logic regs_wvalid;
+  logic regs_bready;
+  logic regs_arvalid;
+  logic regs_rready;
+
+  assign regs_awvalid = s_axil_awvalid & cfg_rst_sync_n;
+  assign regs_wvalid = s_axil_wvalid & cfg_rst_sync_n;
+  assign regs_bready = s_axil_bready & cfg_rst_sync_n;
+  assign regs_arvalid = s_axil_arvalid & cfg_rst_sync_n;
+  assign regs_rready = s_axil_rready & cfg_rst_sync_n;
   assign s_axil_awready = regs_awready & cfg_rst_sync_n;
   assign s_axil_wready = regs_wready & cfg_rst_sync_n;
   assign s_axil_bvalid = regs_bvalid & cfg_rst_sync_n;
@@ -349,21 +363,21 @@ module rcg
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_sync_n),
     .test_mode      (test_mode),
-    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awvalid (regs_awvalid),
     .s_axil_awready (regs_awready),
     .s_axil_awaddr  (s_axil_awaddr),
-    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wvalid  (regs_wvalid),
     .s_axil_wready  (regs_wready),
     .s_axil_wdata   (s_axil_wdata),
     .s_axil_wstrb   (s_axil_wstrb),
     .s_axil_bvalid  (regs_bvalid),
-    .s_axil_bready  (s_axil_bready),
+    .s_axil_bready  (regs_bready),
     .s_axil_bresp   (s_axil_bresp),
-    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arvalid (regs_arvalid),
     .s_axil_arready (regs_arready),
     .s_axil_araddr  (s_axil_araddr),
     .s_axil_rvalid  (regs_rvalid),
-    .s_axil_rready  (s_axil_rready),
+    .s_axil_rready  (regs_rready),
     .s_axil_rdata   (s_axil_rdata),
     .s_axil_rresp   (s_axil_rresp),
     .irq            (regs_irq),

@@ -43,8 +43,8 @@ module rcg_crop_port
   logic               push;
   logic               pop;
 
-  // port handshake
-  assign take = port_valid & crop_tready;
+  // port handshake, as the port shows it
+  assign take = crop_tvalid & crop_tready;
   assign fifo_empty = fifo_count == 4'd0;
   assign load = (~port_valid | crop_tready) & (beat_valid | ~fifo_empty);
   assign bypass = beat_valid & fifo_empty & (~port_valid | crop_tready);
