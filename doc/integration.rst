@@ -134,7 +134,9 @@ consecutive 480-beat regions of which five in twelve had three or four split
 rows, and up to ``+latency=127`` where every row was split. Regions of 128 rows
 with every row split were not measured. At LANES = 8 the interval of 512
 cycles needs the latency within FETCH.lead + 27 cycles (91 at the reset value)
-and within 131 cycles overall.
+and within 123 cycles overall, the bound that consecutive regions of 128 rows
+set. The 131 cycles of the specification's eight-lane table hold only for a
+single 480-beat region between smaller ones.
 
 Fetch issues the next region's reads before its buffer is free and holds early
 beats with ``m_axi_rready`` low, so the interconnect port must be able to hold

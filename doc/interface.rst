@@ -361,7 +361,7 @@ Global registers
      - PAIR_COUNT
      - RO
      - 0
-     - Detection-camera pairs projected.
+     - Detection-camera pairs whose projection finished.
    * - 0x028
      - REJECT_COUNT
      - RO

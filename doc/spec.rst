@@ -184,7 +184,8 @@ whose rows are one burst each at any read latency up to (905 + lead) / 4
 cycles, 242 at the reset lead, and up to 251 cycles for any lead of 99 or
 more, because the 32 outstanding bursts must carry a region in four round
 trips. Rows split at a 4 KB boundary lower the bound. At LANES = 8 the
-interval of 512 cycles holds up to lead + 27 cycles and 131 overall. In
+interval of 512 cycles holds up to lead + 27 cycles and 123 overall, the bound
+that consecutive regions of 128 rows set. In
 both cases the interconnect port must hold the beats of the bursts issued
 ahead. The fetch section derives these figures, and the integration notes give
 the beats that the port must hold.

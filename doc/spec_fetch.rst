@@ -132,17 +132,20 @@ being written while no tile is pending, so they are valid only while
      - beat realigned, buffer given up
    * - 2
      - last word on the write port at the latest
-   * - 5
+   * - 4
      - tile handshake (``tile_valid`` and ``tile_ready``)
-   * - 6
+   * - 5
      - resampler's first read issued
-   * - 7
+   * - 6
      - first read address in the SRAM input registers, edge 0 of the read
        pipeline in the resampler section
 
-The testbench subtracts these 7 cycles when it measures read-to-beat from the
-last R beat of a tile. It measures 13 edges from that beat to the first
-``crop_tvalid`` at LANES = 8, which leaves the 6 edges of the read pipeline.
+Edge ``n`` in this table and in the resampler's is the edge that loads the
+register, which a partner samples at edge ``n + 1``. The testbench measures
+read-to-beat from the last R beat of a tile to the edge at which the receiver
+first samples ``crop_tvalid``, 13 edges at LANES = 8 and 14 at LANES = 4. Less
+the 6 hand-over edges and the edge of sampling, this leaves the 6 edges of the
+read pipeline at LANES = 8 and 7 at LANES = 4.
 
 Read latency and the crop interval
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -176,13 +179,17 @@ between ``E + 484`` and ``E + 511`` let the interval hold while
 ``D <= lead + 27``. The beats in flight must also cover the latency. With the
 data waiting, the last beat comes at ``E + 3 (D + 6) + 96``, so 32 bursts of 4
 beats cover up to 131 cycles, and 32 bursts of 2 beats, with every row split
-into two, about 63. The workload run, built on a copy of ``rcg.sv`` with
+into two, about 63. These figures hold for a single 480-beat region between
+smaller ones. Regions of 128 rows take 128 bursts in four whole rounds, so
+consecutive ones hold only while ``4 (D + B + 2) <= 512``. With 32 pixels at a
+nonzero offset ``B`` is 3, so ``D <= 123``, the bound at LANES = 8 for every
+region whose rows are one burst each. The workload run, built on a copy of ``rcg.sv`` with
 LANES = 8, kept 512 cycles up to ``+latency=91`` and gave 513 at 92, with
 ``+lead=80`` it kept 512 up to 107 and gave 513 at 108, and with ``+lead=300``
 it kept 512 up to 131 and gave 515 at 132. The unit testbench, with its
 resampler model, found 92 and 129 instead.
 
-.. list-table:: 480-beat region, one crop per 512 cycles (LANES = 8)
+.. list-table:: 480-beat region between smaller regions, one crop per 512 cycles (LANES = 8)
    :header-rows: 1
 
    * - Rows

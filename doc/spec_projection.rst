@@ -43,8 +43,8 @@ Formats
      - unsigned Q9.7, meters
      - all
 
-The datapath does not use bits 5:0 of any coefficient, nor bits 31:28 of
-columns 0 to 2, so the register file needs to keep only the used bits. A
+The P registers store and read back all 32 bits. The datapath ignores bits
+5:0 of every coefficient and bits 31:28 of columns 0 to 2. A
 rotation column of rows 0 and 1 holds ``fx r0j + cx r2j``, which is below 5,800
 in magnitude for any focal length and principal point on a 4,096-pixel image.
 
@@ -131,11 +131,15 @@ final floor or rounding and the floating-point value.
    * - box height
      - 0.0806
 
-The worst error is 0.0848 pixel, which leaves a margin of 0.165 pixel against
-the 0.25 pixel requirement. The reciprocal's relative error, checked over all
-2^16 mantissas, is at most 2^-15.87. Each word length one bit shorter raises the
-worst error as follows, so none of them is longer than it must be for this
-margin.
+The figures are the largest errors of the study's one draw (seed 1), not a
+bound over the input range. The same study on the draws of seeds 1 to 21
+(``python3 model/wordlength.py --draws 21``) reaches 0.1553 pixel on ``u`` at
+seed 17, for a point 3,940 pixels from the image's left edge at a depth of
+0.256 m, just beyond a near plane of 0.25 m, and at most 0.0928 pixel on a box
+size (seed 5, a box height). That leaves a margin of 0.095 pixel against the
+0.25 pixel requirement. The reciprocal's relative error, checked over all
+2^16 mantissas, is at most 2^-15.87. On the first draw, each word length one
+bit shorter raises the worst error as follows.
 
 .. list-table::
    :header-rows: 1
@@ -214,5 +218,8 @@ in the cycles in which the register loads, and the whole pipeline stops
 together while the box register holds a box that merge has not taken and
 another box is due. No shared unit ever sees two pairs at once and no box is
 lost. ``busy`` has a bit set for every camera with a pair in the pipeline or a
-box in the box register. A purge clears every stage and the box register, and
-pairs cleared this way are not counted.
+box in the box register. A purge clears every stage and the box register.
+Pairs cleared from the stages are not counted. A box that a purge drops from
+the box register or the merge loop was counted in PAIR_COUNT and is not counted
+in BOX_COUNT, so PAIR_COUNT can exceed REJECT_COUNT + BOX_COUNT by up to three
+after a purge.

@@ -74,7 +74,7 @@ bit whose byte strobe is low issues nothing.
    * - Write acts at cfg_clk edge ``e``
      - Core action
    * - CMD bit 1 (clear counters)
-     - every counter is 0 after core edge ``e + 1``
+     - every counter is 0 after core edge ``e + 2``
    * - IRQ_STATUS bits 2 to 0, written 1
      - those bits clear at core edge ``e + 1``
    * - CMD bit 0 (flush)
@@ -83,10 +83,11 @@ bit whose byte strobe is low issues nothing.
      - the bit clears at edge ``e`` (cfg_clk domain)
 
 Each event of the core is a pulse of one core cycle, in either phase. At the
-core edge that samples it, the event's counter is incremented and, for crop
-done, region error and read error, IRQ_STATUS bits 0 to 2 are set. The counters
-are 32 bits and wrap. When a clear and an event meet at one core edge, the
-clear wins for a counter and the event wins for a status bit:
+core edge that samples it, IRQ_STATUS bits 0 to 2 are set for crop done, region
+error and read error, and the event's counter is incremented at the next core
+edge. The counters are 32 bits and wrap. When a clear and an event meet, the
+clear wins for a counter and the event wins for a status bit. In the table
+below, the edge of an event is the core edge that samples it:
 
 .. list-table::
    :header-rows: 1
@@ -122,8 +123,11 @@ Resets
 
 cfg_rst_n returns every register to its reset value. The AXI4-Lite ready and
 valid outputs fall as soon as the synchronized reset is asserted, so no
-handshake completes at the first edge of a reset. A write or read that was
-accepted before the reset gets no response, as the partner shares the reset.
+handshake completes at the first edge of a reset, and the register file takes
+no transfer that the port refuses. A write or read that was accepted before the
+reset gets no response, as the partner shares the reset. A write whose AW and W
+were both accepted before the reset asserts still acts, and any other write
+does not.
 The request registers clear, so a cfg_clk reset issues no command and clears
 nothing in the core. The counters and IRQ_STATUS bits 2 to 0 keep their
 values.

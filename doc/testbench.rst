@@ -298,15 +298,16 @@ projection_rate run a fourth. The values below are from LANES = 4.
      - ID bits 7:0
      - 4
    * - ``read_to_beat``
-     - First crop_tvalid of the first tile less its last R beat, less
-       WRITE_HANDOVER_CYCLES
-     - 7 (14 cycles measured, less the 7 hand-over cycles)
+     - Edge at which the receiver first samples crop_tvalid of the first tile,
+       less the edge of its last R beat, less the 6 hand-over edges to the SRAM
+       input registers and the edge of sampling
+     - 7 (14 edges measured, less 6 and 1)
    * - ``projection_interval``
      - Core cycles per pair over the 508 rejected pairs of the projection_rate
        run
      - 3.001
 
-The bench takes the hand-over count (7 cycles) from the specification's fetch
+The bench takes the hand-over count (6 edges) from the specification's fetch
 section, and drives each reset for its minimum length from the specification:
 core_rst_n 7.6 ns (8 core_clk cycles), cfg_rst_n 3.8 ns (2 cfg_clk cycles) and
 rdr_rst_n 5.0 ns (2 rdr_clk cycles).

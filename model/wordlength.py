@@ -3,7 +3,8 @@
 Cameras and detections are drawn over the input range of the specification,
 the matrix is composed in floating point and rounded to its registers, and
 the bit-exact model is compared with the unrounded projection. Run from the
-repository root: python3 model/wordlength.py
+repository root: python3 model/wordlength.py, or with --draws COUNT for the
+worst error of the chosen formats on the draws of seeds 1 to COUNT.
 """
 
 import math
@@ -167,7 +168,23 @@ def report(label, result):
     return figure
 
 
+def draws(count):
+    # the chosen formats on the draws of seeds 1 to count
+    largest = 0.0
+    for seed in range(1, count + 1):
+        largest = max(largest, report(f"draw {seed}", evaluate(draw(seed), FORMATS)))
+    print(f"worst error over {count} draws {largest:.4f} px, margin {REQUIREMENT - largest:.4f} px"
+          f" against {REQUIREMENT} px")
+    if largest >= REQUIREMENT:
+        sys.exit("requirement missed")
+
+
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--draws":
+        draws(int(sys.argv[2]))
+        return
+    if len(sys.argv) != 1:
+        sys.exit("usage: python3 model/wordlength.py [--draws COUNT]")
     pairs = draw()
     print(f"{len(pairs)} pairs over {CAMERAS} cameras")
     result = evaluate(pairs, FORMATS)

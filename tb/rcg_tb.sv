@@ -7,7 +7,7 @@ module rcg_tb;
   localparam int FETCH_LEAD = 64;
   localparam int READ_LATENCY = (905 + FETCH_LEAD) / 4;
   localparam int READ_LATENCY_EIGHT_LANES = FETCH_LEAD + 24;
-  localparam int WRITE_HANDOVER_CYCLES = 7;
+  localparam int HANDOVER_EDGES = 6;
   localparam real CORE_RESET_NS = 7.6;
   localparam real CFG_RESET_NS = 3.8;
   localparam real RDR_RESET_NS = 5.0;
@@ -726,7 +726,8 @@ module rcg_tb;
       last_beat = u_mem.beat_cycles[beats_before + region_beats(r, g) - 1];
       $display("last R beat of the first tile at cycle %0d, first crop_tvalid at %0d", last_beat,
                crops[first].first_valid);
-      $display("FIGURE read_to_beat %0d", crops[first].first_valid - last_beat - WRITE_HANDOVER_CYCLES);
+      // less the edge at which the receiver samples crop_tvalid
+      $display("FIGURE read_to_beat %0d", crops[first].first_valid - last_beat - HANDOVER_EDGES - 1);
     end
     $display("most outstanding bursts %0d, beats held by m_axi_rready %0d", u_mem.max_outstanding,
              u_mem.held_beats);

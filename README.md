@@ -66,7 +66,7 @@ the same database after it.
 | crop interval 4,096 / LANES cycles | 1,024 cycles at LANES = 4, at a read latency of 242 cycles | bench `workload` |
 | read-to-beat at most 8 cycles | 7 | same |
 | projection at one pair every 3 cycles | 3.001 cycles a pair over 508 pairs | bench `projection_rate` |
-| projection within 0.25 pixel of floating point | 0.0848 pixel worst | `python3 model/wordlength.py` |
+| projection within 0.25 pixel of floating point | 0.1553 pixel worst over 21 draws of the study (0.0848 on its first), sampled, not a bound | `python3 model/wordlength.py --draws 21` |
 | about 50,000 placed cells | 126,501 synthesized; 137,189 standard cells in the final database, without SRAMs, taps and fill; the specification's size section gives the cause | runs: four-lane rebuild; `flow/checks/vt_mix.tcl` on the final database |
 | outline 3:1, 50% starting utilization | 401.760 x 133.920 um core, 50.10% at floorplan | `flow/checks/utilization.tcl` |
 | SLVT at most 25% of cells | 4.9% of 137,189 cells in the final database | `flow/checks/vt_mix.tcl` on the final database |
