@@ -35,6 +35,7 @@ module rcg_tb_axil
   // set by the runs
   int ready_percent = 100;
   int skew_percent = 0;
+  bit synchronous_reset = 1'b0;
 
   // requests in order, results by index
   request_t write_queue[$];
@@ -61,8 +62,18 @@ module rcg_tb_axil
   logic [1:0]  last_rresp;
   logic [31:0] last_rdata;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // A master that resets at a clock edge, as the slave does, still offers its valids at the first edge of the
+  // reset and drops them after it.
+  logic sampled_rst_n;
+  logic reset_n;
+
+  always_ff @(posedge clk)
+    sampled_rst_n <= rst_n;
+
+  assign reset_n = synchronous_reset ? sampled_rst_n : rst_n;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       // the master is reset with the slave, so every request in flight or queued is abandoned
       while (writes_done < writes_issued) begin
         write_resp[writes_done] = ABORTED;
