@@ -256,6 +256,11 @@ module rcg_tb;
     !(cfg_rst_n && $past(cfg_rst_n, 1) && $past(cfg_rst_n, 2) && $past(cfg_rst_n, 3)) |-> !cfg_port_open)
     else fail("AXI4-Lite slave open at one of the first three cfg_clk edges after cfg_rst_n rose");
 
+  cfg_reset_refused: assert property (@(posedge cfg_clk)
+    !cfg_rst_n |-> !(s_axil_awvalid && s_axil_awready) && !(s_axil_wvalid && s_axil_wready) &&
+                   !(s_axil_arvalid && s_axil_arready))
+    else fail("AXI4-Lite handshake at a cfg_clk edge with cfg_rst_n low");
+
   // register access
   task automatic reg_write(logic [11:0] address, logic [31:0] data, int want = RESP_OKAY,
                            logic [3:0] strobe = 4'hF);
@@ -951,6 +956,120 @@ module rcg_tb;
     offset = 4 * (index % 64);
     return offset < 'h40 || (offset < 'hA0 && (offset % 16) != 'hC);
   endfunction
+
+  // a write, and a read if asked, offered at the cfg_clk edge before cfg_rst_n falls and held through the next
+  task automatic offer_through_cfg_reset(logic [11:0] address, logic [31:0] data, bit with_read, real fall_ns,
+                                         string what);
+    u_axil.synchronous_reset = 1'b1;
+    @(posedge cfg_clk);
+    #0.1;
+    fork
+      begin
+        int cut;
+        u_axil.write(address, data, cut);
+      end
+      begin
+        int          cut;
+        logic [31:0] value;
+        if (with_read)
+          u_axil.read(REG_COUNT, value, cut);
+      end
+    join_none
+
+    // the master raises its valids at this edge, with the readies high
+    @(posedge cfg_clk);
+    #0.1;
+    if (!s_axil_awvalid || !s_axil_wvalid || (with_read && !s_axil_arvalid))
+      fail($sformatf("%0s: the request was not offered before cfg_rst_n", what));
+    if (!s_axil_awready || !s_axil_wready || (with_read && !s_axil_arready))
+      fail($sformatf("%0s: the slave was not ready before cfg_rst_n", what));
+    #(fall_ns - 0.1);
+
+    // first cfg_clk edge of the reset
+    fork
+      begin
+        cfg_rst_n = 1'b0;
+        regs_reset(1'b0);
+        #(CFG_RESET_NS);
+        cfg_rst_n = 1'b1;
+      end
+      begin
+        @(posedge cfg_clk);
+        if (!s_axil_awvalid || !s_axil_wvalid || (with_read && !s_axil_arvalid))
+          fail($sformatf("%0s: the request was dropped before the first cfg_clk edge of cfg_rst_n", what));
+        if (s_axil_awready || s_axil_wready || s_axil_arready)
+          fail($sformatf("%0s: a ready high at the first cfg_clk edge of cfg_rst_n", what));
+      end
+    join
+
+    // the refused request gets no response
+    repeat (16) begin
+      @(posedge cfg_clk);
+      if (s_axil_bvalid || s_axil_rvalid)
+        fail($sformatf("%0s: a response after cfg_rst_n to a request that the port never took", what));
+    end
+    u_axil.synchronous_reset = 1'b0;
+  endtask
+
+  // a counter clear and a W1C of IRQ_STATUS refused at the first cfg_clk edge of cfg_rst_n
+  task automatic run_reset_cfg_refused();
+    int          held [8];
+    logic [31:0] status_held;
+    int          want [8];
+    int          id;
+    $display("covers R5 and R7 (a command refused at the first edge of a cfg reset)");
+    u_crop.score_expected = 1'b1;
+    reg_write(REG_CMD, 32'h2);
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    held = '{0, 0, 0, 0, 0, 0, 0, 0};
+    for (int round = 0; round < 2; round++) begin
+      string what;
+      what = round == 0 ? "counter clear" : "W1C of IRQ_STATUS";
+
+      // one crop, then in the second round a read error and a region error as well
+      configure_camera(0, 1);
+      configure(4'h0);
+      reg_write(REG_CTRL, 32'h1);
+      if (round == 0) begin
+        send(0, 200, 2, 4'h1);
+        want = '{1, 1, 0, 1, 0, 1, 0, 0};
+      end else begin
+        // a SLVERR beat in row 89 of the box at 783, 84
+        u_mem.error_addresses.push_back((base_of(0, 0) + longint'(89) * stride_of(0, 0) + 791) & ~longint'(15));
+        send(16, 100, 2, 4'h1);
+        send_det(-16, 320, 3, 4'h1, 1'b0, id);
+        want = '{2, 2, 0, 2, 0, 1, 1, 1};
+      end
+      for (int k = 0; k < 8; k++)
+        want[k] += held[k];
+      wait_pairs(want[CNT_BOX]);
+      flush();
+      wait_delivered();
+      reg_write(REG_CTRL, 32'h0);
+      wait_idle();
+      check_counts(want, $sformatf("before the %0s", what));
+      reg_read(REG_IRQ_STATUS, status_held);
+      if (status_held[2:0] != (round == 0 ? 3'h1 : 3'h7))
+        fail($sformatf("IRQ_STATUS reads %h before the %0s", status_held, what));
+
+      // cfg_rst_n falls 200 ps after the edge at which the master raises its valids, then 100 ps before the next
+      if (round == 0)
+        offer_through_cfg_reset(REG_CMD, 32'h2, 1'b1, 0.2, what);
+      else
+        offer_through_cfg_reset(REG_IRQ_STATUS, 32'h7, 1'b0, 1.7, what);
+      check_counts(want, $sformatf("after the %0s refused at cfg_rst_n", what));
+      reg_expect(REG_IRQ_STATUS, {29'h0, status_held[2:0]}, {"IRQ_STATUS after the ", what, " refused at cfg_rst_n"});
+      for (int k = 0; k < 8; k++)
+        read_counter(k, held[k]);
+    end
+
+    // the same writes taken by the port clear
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after its W1C");
+    reg_write(REG_CMD, 32'h2);
+    want = '{0, 0, 0, 0, 0, 0, 0, 0};
+    check_counts(want, "after CMD bit 1");
+  endtask
 
   // rdr_rst_n alone while words are in the FIFO
   task automatic run_reset_rdr();
@@ -1829,7 +1948,8 @@ module rcg_tb;
     case (name)
       "workload":    run_workload();
       "reset_core":  run_reset_core();
-      "reset_cfg":   run_reset_cfg();
+      "reset_cfg":   begin run_reset_cfg(); quiesce(); run_reset_cfg_refused(); end
+      "reset_cfg_refused": run_reset_cfg_refused();
       "reset_rdr":   run_reset_rdr();
       "reset_all":   run_reset_all();
       "backpressure": run_backpressure();
