@@ -15,7 +15,8 @@ partner models surround it:
    * - ``rcg_tb_axil``
      - ``s_axil_``
      - AXI4-Lite master on cfg_clk. Keeps a copy of every register write that
-       was answered OKAY, which the other checks read.
+       was answered OKAY, which the other checks read. A run can make it take
+       cfg_rst_n at a clock edge, as the slave does.
    * - ``rcg_tb_det``
      - ``det_``
      - Detection source on rdr_clk, with optional random gaps.
@@ -81,7 +82,9 @@ detection gives exactly one crop of the expected box for each enabled camera.
      - BVALID and RVALID with their payloads stable until taken, no response
        without a request, BVALID only after both AW and W were taken. No
        ready, valid or ``irq`` at the first three cfg_clk edges after
-       cfg_rst_n rises (assertion ``cfg_release_closed``).
+       cfg_rst_n rises (assertion ``cfg_release_closed``). No AW, W or AR
+       handshake at a cfg_clk edge while cfg_rst_n is low (assertion
+       ``cfg_reset_refused``).
    * - all
      - While a domain's reset is asserted, its valid and ready outputs are low
        at every edge of its clock and 10 ps after the reset falls.
@@ -146,6 +149,20 @@ Runs
        CTRL last, and after a second cfg_rst_n each one must read its reset
        value. Two detections held behind a flush when cfg_rst_n asserts must
        never become crops, and PAIR_COUNT to FOLD_COUNT must not move.
+   * - ``reset_cfg_refused``
+     - R5, R7
+     - A write offered at the cfg_clk edge before cfg_rst_n falls, by a
+       master that resets at a clock edge and so still offers it at the first
+       edge of the reset. The write is a counter clear (CMD bit 1), with a
+       read offered alongside, after one crop has left DET_COUNT, PAIR_COUNT,
+       BOX_COUNT and CROP_COUNT at 1 and set IRQ_STATUS bit 0, and then a W1C
+       of IRQ_STATUS bits 2 to 0, after a crop with a read error and an
+       oversize region have set all three bits. cfg_rst_n falls 200 ps after the valids rise
+       in the first round and 100 ps before the next edge in the second. The
+       readies must be low at that edge, no response may follow, and every
+       counter and IRQ_STATUS bits 2 to 0 must keep their values. The same
+       writes taken by the port then clear them. The sign-off command takes
+       twelve runs at most, and its ``reset_cfg`` run ends with this one.
    * - ``reset_rdr``
      - R6, R7
      - rdr_rst_n alone three times while words are in the ingress FIFO, with a
