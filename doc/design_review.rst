@@ -72,9 +72,12 @@ First round
        with the next.
      - serious
      - The synchronizer's asserted output forces ready and valid outputs low
-       after their port registers; each AXI interface shares its partner's
-       reset; TUSER carries a start-of-crop bit.
-     - ``reset_core``, ``reset_cfg``, ``reset_rdr``, ``reset_all``
+       after their port registers, and the register file and the crop port
+       take a transfer only at an edge at which the port shows one; each AXI
+       interface shares its partner's reset; TUSER carries a start-of-crop
+       bit.
+     - ``reset_core``, ``reset_cfg``, ``reset_cfg_refused``, ``reset_rdr``,
+       ``reset_all``
    * - R8
      - At LANES = 8 about 8 beats are in flight when crop_tready falls, and a
        two-entry skid buffer keeps 2.

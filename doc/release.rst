@@ -12,6 +12,11 @@ about three hours before it gains anything (runs, ECO route finished, and
 threshold-voltage swaps). The release goes out from the best routed
 database, as the requirements allow when closure is not reached.
 
+The release database is of the RTL before the reset mend of e8037a6, so in
+its netlist the register file can still carry out an AXI4-Lite write that the
+port refused at the first cfg_clk edge of cfg_rst_n (bench run
+``reset_cfg_refused``). The layout of the mended RTL has not been finished.
+
 Views
 -----
 

@@ -332,12 +332,14 @@ rdr_rst_n 5.0 ns (2 rdr_clk cycles).
 Results
 -------
 
-The runs below were made with the sign-off command at LANES = 4. The bench
+The runs below were made with the sign-off command at LANES = 4 on 15308e5
+(``signoff run --only lock,design,bench,coverage,mutants`` at four jobs, beside
+a layout run). The bench
 check cannot override a parameter, so the twelve runs were also built on a
 copy of ``rcg.sv`` with LANES = 8 outside the sign-off command. All of them
 passed, with crop interval 512, read-to-beat 6 and projection interval
 3.001. Every row is from the bench with the workload run at 242 cycles
-(``signoff run --only mutants`` took 1,362 s at two jobs).
+(the mutants check took 625 s).
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +347,7 @@ passed, with crop interval 512, read-to-beat 6 and projection interval
    * - Check
      - Result
    * - bench
-     - all 12 runs pass, in 33 to 43 s together as the machine load varies
+     - all 12 runs pass, 122 s for the check
    * - coverage
      - 100% of lines (1,115) and of branches (416), one point excluded in
        ``rcg_fetch_realign``
@@ -368,3 +370,15 @@ the workload, backpressure, reset_core and reconfig runs were the same with
 and without the mutant at LANES = 8, and those of all twelve runs at
 LANES = 4. No test can catch it at the ports, and it stays
 listed here.
+
+Known gaps
+----------
+
+No run checks that a write whose AW and W were both accepted before cfg_rst_n
+asserts still acts, as the specification's register file section says. The
+assertion ``cfg_reset_refused`` watches the port only, and the port's readies
+were masked before the reset mend too, so only the counter and IRQ_STATUS
+reads of ``reset_cfg_refused`` catch a register file that takes a refused
+write. The crop port's part of that mend, which takes a beat from
+``crop_tvalid`` as the port drives it, is caught by no run, because every
+register that such a beat changes is reset at the same edge.

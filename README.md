@@ -36,6 +36,15 @@ that such a run gives the same figures. Open items are listed in
 `signoff/pending`, and the release notes (Release 1.0) give the views and
 the verdict.
 
+The RTL has changed since that layout. From e8037a6 the register file and the
+crop port complete a handshake only at an edge at which their port shows one,
+because the register file had carried out an AXI4-Lite write that its port
+refused at the first cfg_clk edge of cfg_rst_n (bench run `reset_cfg_refused`,
+which fails on the RTL before it). The final database, the GDS, the views in
+`views/` and every layout figure on this page are of the RTL before that
+change. The layout of the current RTL has not been finished or signed off
+(runs, layout of the reset mend).
+
 ## RTL freeze
 
 The RTL is frozen at 4b86401, the commit that set LANES = 4 as the top-level
@@ -47,7 +56,9 @@ and the die, with its 2.16 um margin, 406.080 x 138.240 um (56,136.5 um2,
 under the locked 58,138 um2) (`flow/checks/utilization.tcl` on the floorplan
 of the four-lane rebuild: 50.10%). The specification's size section gives the
 cells by unit against the planned 50,000. A later RTL change needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. The one such change so far is the
+reset mend of e8037a6, whose reason is the failing bench run
+`reset_cfg_refused`, and it adds no function.
 
 ## Targets and results
 
