@@ -335,10 +335,11 @@ Results
 The runs below were made with the sign-off command at LANES = 4 on 15308e5
 (``signoff run --only lock,design,bench,coverage,mutants`` at four jobs, beside
 a layout run). The bench
-check cannot override a parameter, so the twelve runs were also built on a
-copy of ``rcg.sv`` with LANES = 8 outside the sign-off command. All of them
-passed, with crop interval 512, read-to-beat 6 and projection interval
-3.001. Every row is from the bench with the workload run at 242 cycles
+check cannot override a parameter, so the twelve runs and
+``reset_cfg_refused`` were also built on 15308e5 with Verilator on a copy of
+``rcg.sv`` with LANES = 8, outside the sign-off command and with its Verilator
+options. All of them passed, with crop interval 512, read-to-beat 6 (13 edges
+measured) and projection interval 3.001. Every row is from the bench with the workload run at 242 cycles
 (the mutants check took 625 s).
 
 .. list-table::
