@@ -127,10 +127,9 @@ handshake completes at the first edge of a reset, and the register file takes
 no transfer that the port refuses. A write or read that was accepted before the
 reset gets no response, as the partner shares the reset. A write whose AW and W
 were both accepted before the reset asserts still acts, and any other write
-does not.
-The request registers clear, so a cfg_clk reset issues no command and clears
-nothing in the core. The counters and IRQ_STATUS bits 2 to 0 keep their
-values.
+does not. The request registers clear, so a cfg_clk reset itself issues no
+command and clears nothing in the core. The counters and IRQ_STATUS bits 2 to
+0 keep their values.
 
 core_rst_n clears the counters, IRQ_STATUS bits 2 to 0 and ``flush``, and
 leaves the configuration unchanged. A command written while core_rst_n is
