@@ -301,3 +301,13 @@ and fill. A record of each run that decided something is beside this file.
      - not measured
      - 135,409 after the global route's repair (the release build: 135,414)
      - not measured
+   * - 2026-12-26 layout of the reset mend
+     - e8037a6
+     - synthesis to detailed route from an empty build/, two rounds of the route, then ended
+     - -78.3 after the global route's repair (flow, estimated)
+     - -7.1
+     - met at 10 ps after the global route's repair (flow, estimated)
+     - 0 (GRT, 25.47% usage before repair)
+     - 2,221 after the first round's step 1, 12,520 after the second round's incremental step
+     - 127,273 synthesized
+     - not measured
