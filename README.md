@@ -42,8 +42,10 @@ because the register file had carried out an AXI4-Lite write that its port
 refused at the first cfg_clk edge of cfg_rst_n (bench run `reset_cfg_refused`,
 which fails on the RTL before it). The final database, the GDS, the views in
 `views/` and every layout figure on this page are of the RTL before that
-change. The layout of the current RTL has not been finished or signed off
-(runs, layout of the reset mend).
+change. The layout of the current RTL from an empty build/ reached the
+detailed route, where it was ended after two saved rounds (12,520 router
+violations), and has not been finished or signed off (runs, layout of the
+reset mend).
 
 ## RTL freeze
 
