@@ -22,14 +22,16 @@ if {[file exists $progress.odb]} {
 }
 read_tree_constraints
 
-# The last few violations can resist every cost. Once the costs have reached
-# their top (escalation 8) and three steps in a row have gained nothing, the
-# route ends with what is left, if that is at most $left_max violations: the
-# ECO stage's route takes them up again, and sign-off's routing check reports
-# any that stay. A saved round in that state ends the same way.
+# The last few violations resist the costs. Once the costs have been raised
+# (escalation 2 or more, after a step that gained less than a twentieth) and
+# at most $left_max violations are left, the route ends with what is left, as
+# the ECO stage's route does: that route takes them up again, and sign-off's
+# routing check reports any that stay. Below 20 violations a step that gains
+# one keeps the costs where they are, and such steps took 11 to 14 minutes
+# each (runs, layout of the reset mend). A saved round in that state ends the
+# same way.
 set left_max 50
-set stalled 0
-set finished [expr {$escalation >= 8 && $violations >= 0 && $violations <= $left_max}]
+set finished [expr {$escalation >= 2 && $violations >= 0 && $violations <= $left_max}]
 set until [expr {[info exists ::env(ROUTE_UNTIL)] ? $::env(ROUTE_UNTIL) : 1 << 40}]
 proc round_ends {} {
   global progress until
@@ -148,8 +150,7 @@ while {$violations > 0 && !$finished && ![round_ends]} {
   if {$in_round > [llength $targeted] && $violations > 19 * $before / 20 && $escalation < 8} {
     set escalation [expr {2 * $escalation}]
   }
-  set stalled [expr {$escalation >= 8 && $violations >= $before ? $stalled + 1 : 0}]
-  set finished [expr {$stalled >= 3 && $violations <= $left_max}]
+  set finished [expr {$escalation >= 2 && $violations <= $left_max}]
 }
 drt::step_end
 close $steps

@@ -31,9 +31,9 @@ read_tree_constraints
 source flow/eco_reports.tcl
 set block [ord::get_db_block]
 
-# The last few violations resist the costs. Once a step at raised costs
-# (escalation 2 or more, after a step that gained less than a twentieth) leaves
-# at most $left_max violations, the route ends with what is left, and
+# The last few violations resist the costs. Once the costs have been raised
+# (escalation 2 or more, after a step that gained less than a twentieth) and
+# at most $left_max violations are left, the route ends with what is left, and
 # sign-off's routing check reports them. In the second round the steps after
 # 38 violations took 10 to 20 minutes each and gained one to eleven, and a
 # round resumed from a saved database strips about 3,700 nets for pin
