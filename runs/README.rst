@@ -303,11 +303,11 @@ and fill. A record of each run that decided something is beside this file.
      - not measured
    * - 2026-12-26 layout of the reset mend
      - e8037a6
-     - synthesis to detailed route from an empty build/, two rounds of the route, then ended
-     - -78.3 after the global route's repair (flow, estimated)
-     - -7.1
-     - met at 10 ps after the global route's repair (flow, estimated)
+     - synthesis to detailed route from an empty build/ (three rounds), then the ECO stage's repair; part of sign-off on the routed database
+     - -122.9 on the routed database before the ECO (sign-off); -78.3 after the global route's repair (flow, estimated)
+     - -4.81 (sign-off, routed)
+     - -2.9 ps at SS on 9 endpoints (sign-off, routed)
      - 0 (GRT, 25.47% usage before repair)
-     - 2,221 after the first round's step 1, 12,520 after the second round's incremental step
+     - 15 router violations left after the route; LVS 1 short
      - 127,273 synthesized
      - not measured

@@ -42,10 +42,12 @@ because the register file had carried out an AXI4-Lite write that its port
 refused at the first cfg_clk edge of cfg_rst_n (bench run `reset_cfg_refused`,
 which fails on the RTL before it). The final database, the GDS, the views in
 `views/` and every layout figure on this page are of the RTL before that
-change. The layout of the current RTL from an empty build/ reached the
-detailed route, where it was ended after two saved rounds (12,520 router
-violations), and has not been finished or signed off (runs, layout of the
-reset mend).
+change. The layout of the current RTL from an empty build/ is routed (15
+router violations left) and repaired by the ECO stage, whose route has not
+run yet, so it has not been finished or signed off. Part of sign-off judged
+its routed database before the ECO: setup -122.9 ps at SS, hold -2.9 ps at
+SS, core_clk port skew 101.5 ps and one LVS short (runs, layout of the reset
+mend).
 
 ## RTL freeze
 
