@@ -249,8 +249,25 @@ repair's own figure ended at -22.7 ps. Neither figure was traced to its
 paths. Taking 8 buffers out of the cfg_clk port clocks the 3,840 cfg_clk
 registers about 200 ps earlier at SS, which takes hold margin from the paths
 that they start and setup margin from the paths that end at them; the
-pre-ECO hold report had only 9 endpoints below 0, so the 496 hold endpoints
-and the setup loss may come from that change, but this was not checked.
+pre-ECO hold report had only 9 endpoints below 0. A probe session outside
+the flow, writing nothing, loaded ``route.odb`` with ``route.spef`` as the
+ECO does and reported the crossings between the two clocks:
+
+- cfg_clk to core_clk, hold at FF: the worst is the repair's first hold
+  endpoint, u_merge/g_entry[12].u_entry/deadline_q[12], from the register
+  file's u_regs/u_merge/g_bit[10] register, at +49.2 ps; the cfg_clk
+  delay buffers at the port each take 13.4 to 18.2 ps at FF there, so 8 of
+  them out gives about -59 ps, the figure that the hold repair started
+  from.
+- core_clk to cfg_clk, setup at SS: the worst ends at the clock gate
+  enables of register-file words (u_regs/g_camera[2].g_word[24] lane 1,
+  +25.9 ps); with the cfg_clk registers about 200 ps earlier that becomes
+  about -174 ps, near the -171.7 ps of the estimate after the repair.
+
+So the balance step of the ECO, which brings the cfg_clk port registers to
+within 20 ps of the core_clk ones, costs the 3,005 hold buffers and the
+setup loss on the paths into the register file's clock gates. The ECO route
+was not started on this repair.
 
 Not run yet: the ECO stage's route (about 5 hours in the release build),
 the threshold-voltage swaps, the final GDS, the views and the full sign-off.
