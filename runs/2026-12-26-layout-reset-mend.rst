@@ -265,8 +265,9 @@ ECO does and reported the crossings between the two clocks:
   about -174 ps, near the -171.7 ps of the estimate after the repair.
 
 So the balance step of the ECO, which brings the cfg_clk port registers to
-within 20 ps of the core_clk ones, costs the 3,005 hold buffers and the
-setup loss on the paths into the register file's clock gates. The ECO route
+within 20 ps of the core_clk ones, accounts by these figures for the 3,005
+hold buffers and for the setup loss on the paths into the register file's
+clock gates; the repaired database's own paths were not read. The ECO route
 was not started on this repair.
 
 Not run yet: the ECO stage's route (about 5 hours in the release build),
