@@ -44,12 +44,12 @@ remove_fillers
 global_route -start_incremental
 
 # clock balance on extracted parasitics
-# The tree stage balances cfg_clk on placement estimates, which put the long
-# core_clk trunk far later than extraction does (runs, first sign-off). With
-# both corners loaded the generated cfg_clk reads about 110 ps early at SS, so
-# the differences come from the own clock balance check, which loads one
-# corner a session, run on the routed database before this stage. Only the
-# delay of one buffer is measured here, as a change.
+# The tree stage balances cfg_clk on placement estimates, which differ from
+# extraction on the long core_clk trunk (runs, first sign-off). The
+# differences come from the own clock balance check, which loads one corner a
+# session and takes each register's arrival midway between early and late, as
+# sign-off's port skew does; it runs on the routed database before this stage.
+# Only the delay of one buffer is measured here, as a change.
 proc check_difference {corner} {
   set file [open $::reports/eco_balance_$corner.txt]
   set text [read $file]

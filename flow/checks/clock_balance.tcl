@@ -38,9 +38,23 @@ foreach net [$block getNets] {
     break
   }
 }
+# Static timing takes extracted parasitics only from SPEF: after
+# extract_parasitics alone it times the routed nets without their wires, which
+# read the cfg_clk port registers 194.4 ps after the core_clk ones at SS on the
+# layout of the reset mend, against 45.0 ps from its SPEF (runs, layout of the
+# reset mend). The cuts take the platform's resistances, as the ECO stage's
+# extraction and sign-off's do.
 if {$routed} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $view/rcx_patterns.rules
+  set spef [file tempfile spef_name clock_balance.spef]
+  close $spef
+  write_spef $spef_name
+  read_spef $spef_name
+  file delete $spef_name
   set parasitics extracted
 } else {
   source $view/setRC.tcl
