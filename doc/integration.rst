@@ -57,11 +57,12 @@ puts ahead of their input registers.
 
 The chip holds the two ports within 20 ps of each other, and the block must
 then reach its core_clk and cfg_clk port registers within 20 ps of each other
-too. The own clock balance check on the final database reads the means of
-the two clocks' port registers 9.3 ps apart at SS and 4.7 ps apart at FF
-(runs, sign-off of the ECO), after the ECO stage took five of cfg_clk's nine
-delay buffers out on extracted parasitics; on the routed database before the
-ECO they stood 129.2 and 74.4 ps apart (runs, route converged).
+too. The own clock balance check compares the means of the two clocks'
+port registers at SS and at FF on extracted parasitics, and the ECO stage
+adds or takes out cfg_clk delay buffers at the port from its figures. Its
+figures on the release database, 9.3 ps at SS and 4.7 ps at FF, were timed
+without the routed wires, so that database's balance is not known (runs,
+clock balance check on extracted parasitics).
 
 Resets
 ------

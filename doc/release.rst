@@ -71,8 +71,10 @@ signoff`` (runs, sign-off of the ECO):
 The rebuilt check passed: the views in ``views/`` are those that the run
 built. The run's database comes from a build whose route and ECO route ran
 in saved rounds over several working sessions; one ``make signoff`` from a
-fresh clone with an empty build/ has not yet run to its end. Every open check stands in the list below. The own checks pass, the
-clock balance among them, and each fails on its bad input. The design is
+fresh clone with an empty build/ has not yet run to its end. Every open check stands in the list below. The own checks passed, and each
+failed on its bad input; the clock balance check's pass was timed without
+the routed wires (runs, clock balance check on extracted parasitics), so
+the release database's balance is not known. The design is
 not signed off, and ``signoff run --release`` was not run, since nothing may
 be open for it.
 

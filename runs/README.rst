@@ -311,3 +311,13 @@ and fill. A record of each run that decided something is beside this file.
      - 15 router violations left after the route; LVS 1 short
      - 127,273 synthesized
      - not measured
+   * - 2026-12-27 clock balance check
+     - 55740d9
+     - the ECO stage's repair again on the routed database of the reset mend, with the clock balance check mended
+     - -42.7 after the ECO's repair (flow, estimated; the first repair: -171.7)
+     - -0.04 (flow, estimated)
+     - +5.1 ps at SS, +5.2 ps at FF (flow, estimated), after 30 hold buffers (the first repair: 3,005)
+     - not measured
+     - not measured
+     - not measured
+     - not measured

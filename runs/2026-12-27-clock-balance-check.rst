@@ -1,0 +1,129 @@
+Clock balance check on extracted parasitics
+===========================================
+
+2026-12-27, on the routed database of the reset mend (``route.odb`` of
+e8037a6 with the route stage of 1d0ccee; runs, layout of the reset mend).
+The ECO stage's repair of that database took 8 of the 11 cfg_clk delay
+buffers out and then needed 3,005 hold buffers. This record traces why, and
+gives the mend and the repair that followed it.
+
+One corner or two
+-----------------
+
+A probe session outside the flow, which wrote nothing, loaded ``route.odb``
+with ``route.spef`` (the ECO stage's extraction) three times: with the SS
+corner alone, with the FF corner alone, and with both, as the flow does. It
+reported the worst path each way between core_clk and cfg_clk. The three
+sessions gave the same paths and slacks to 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - SS
+     - FF
+   * - cfg_clk to core_clk, setup
+     - -26.5 ps (u_regs/u_fetch/g_bit[4] to u_fetch/u_realign/crop[209])
+     - +433.0 ps
+   * - cfg_clk to core_clk, hold
+     - +152.3 ps
+     - +49.2 ps (u_regs/u_merge/g_bit[10] to u_merge/g_entry[12].u_entry/deadline_q[12])
+   * - core_clk to cfg_clk, setup
+     - +25.9 ps (busy[2] to a register-file clock gate enable)
+     - +415.4 ps
+   * - core_clk to cfg_clk, hold
+     - +70.8 ps
+     - +40.8 ps
+
+So a session with both corners loaded times the generated cfg_clk as a
+session with one corner does. The reading of the ECO probe (runs, ECO probe)
+that with both corners loaded cfg_clk reads about 110 ps early came from the
+check below, not from the two-corner session.
+
+What the check timed
+--------------------
+
+The own clock balance check (``flow/checks/clock_balance.tcl``) ran
+``extract_parasitics`` on a routed database and timed it at once. A copy of
+the check that also printed the clock arrival of three registers, at SS,
+against a session that read ``route.spef``:
+
+.. code-block:: text
+
+   register                                  late arrival, ps
+                                             check      SPEF
+   busy[2]                                   295.1      524.8
+   s_axil_rdata[1]                           500.3      556.9
+   u_tilebuf/g_buf[0].g_bank[2].sram_addr[2] 333.0      612.4
+
+With the SPEF, the midpoints of early and late arrival of the last two,
+576.4 and 525.2 ps, are the figures that sign-off's port skew gives for them
+on the same database (runs, layout of the reset mend). Static timing takes
+extracted parasitics from SPEF; after ``extract_parasitics`` alone it timed
+the routed nets without their wires. Two more copies ruled out the other
+differences from the ECO stage's extraction: with the platform's cut
+resistances set, and with the LEF and Liberty files read ahead of the
+database, the check still read -194.4 ps at SS.
+
+Commit 55740d9 makes the check write its extraction to a temporary SPEF and
+read it back, with the platform's cut resistances, as the ECO stage and
+sign-off extract. On ``route.odb``:
+
+.. code-block:: text
+
+   corner ss, build/rcg/route.odb, parasitics extracted
+   core_clk        351    487.5    449.7    576.4    126.8     10540    474.8
+   cfg_clk         100    532.5    525.2    544.1     18.8      3840    542.4
+   core_clk less cfg_clk at the port registers: -45.0 ps
+   clock balance FAIL: core_clk and cfg_clk port registers are 45.0 ps apart at ss, at most 20 ps allowed
+
+   corner ff, build/rcg/route.odb, parasitics extracted
+   core_clk        351    308.0    287.8    374.2     86.3     10540    295.6
+   cfg_clk         100    310.5    302.8    316.2     13.4      3840    314.6
+   core_clk less cfg_clk at the port registers: -2.5 ps
+   clock balance PASS: core_clk and cfg_clk port registers are 2.5 ps apart at ff
+
+The means over all registers, 474.8 and 542.4 ps at SS, are the means that
+sign-off's port skew check gives for core_clk and cfg_clk. Before the mend
+the check read -194.4 ps at SS and -113.0 ps at FF on the same database.
+
+What it changes
+---------------
+
+Every figure that the check gave on a routed database was timed without
+wires: the ECO stage's buffer count in the release build (five of nine
+taken out on a reading of -129.2 ps at SS, runs, route converged) and in
+the first repair of the reset mend (8 of 11 on -194.4 ps), and the release
+database's 9.3 ps at SS and 4.7 ps at FF (runs, sign-off of the ECO). The
+release database is not on this machine, so its true balance was not
+measured again. On a database without wires the check estimates
+parasitics from placement, as the tree stage does, and those figures stand.
+
+The tree stage's estimate, -0.7 ps at SS and +24.2 ps at FF
+(``cts_balance.txt``), was 44 ps and 27 ps off the routed database; the ECO
+stage corrects that.
+
+ECO repair with the mended check
+--------------------------------
+
+``make final THREADS=8`` from 55740d9 ran the ECO stage again on the same
+``route.odb``:
+
+- Clock balance: -45.0 ps at SS and -2.5 ps at FF; one buffer measured at
+  25.3 ps and 13.1 ps; one of the 11 buffers taken out, for an expected
+  -19.7 ps at SS and +10.6 ps at FF (``eco_balance.txt``).
+- repair_design: 75 slew misses, 74 buffers.
+- repair_timing setup: 481 cells resized (96 up, 385 to another threshold
+  voltage), 35 pin swaps, one clone; its own worst ended at -42.7 ps, at
+  u_merge/u_region/oversize_q.
+- repair_timing hold (5 ps margin): 26 endpoints, 30 hold buffers (the
+  first repair: 496 endpoints, 3,005 buffers).
+- 1,226 nets lost their wires for the ECO route (the first repair: 6,976).
+- 9 min 41 s at a peak of 6.4 GB (``eco.time``).
+
+The estimate after the repair, with the new and rerouted nets on the
+resizer's estimates (``eco_repaired.txt``): SS setup -42.7 ps on one
+endpoint (TNS -42.7 ps), SS hold +5.1 ps, FF setup +198.8 ps, FF hold
++5.2 ps. The first repair's estimate was -171.7 ps (TNS -12.52 ns).
+
+The ECO route of this repair started at once, in the same `make final`.

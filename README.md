@@ -24,8 +24,10 @@ limit at SS, 108 of them clock-gate test enables on the test_mode net. The
 router check finds 11 violations and LVS one short, between the supplies
 and nets of the register file, with six DRC markers on M4 there. The
 core_clk port skew is 53.2 ps against 47.2, and 19 clock pins exceed the
-60 ps clock slew at TT. The cfg_clk and core_clk port registers now stand
-9.3 ps apart at SS and 4.7 ps at FF, within the 20 ps. The ECO route ended
+60 ps clock slew at TT. How far apart the cfg_clk and core_clk port
+registers stand on it is not known, since the check that read 9.3 ps at SS
+and 4.7 ps at FF timed it without the routed wires (runs, clock balance
+check on extracted parasitics). The ECO route ended
 at 19 violations of its own count, because one more of its rounds costs
 about three hours before it gains anything (runs, ECO route finished, and
 threshold-voltage swaps). What is left needs new wires, which is another ECO
@@ -75,7 +77,7 @@ the same database after it.
 | core_clk 943 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | sign-off: -72.5 ps at SS on extracted parasitics, 9 endpoints, TNS -0.30 ns | runs: sign-off of the ECO |
 | cfg_clk 1,886 ps, rdr_clk 2,500 ps | sign-off: cfg_clk paths 37.9 ps to spare at SS, rdr_clk paths 1,254.9 ps | same |
 | hold 8 ps at FF | sign-off: -6.5 ps at FF in func on one cfg_clk to core_clk path; shift passes | same |
-| cfg_clk balanced to core_clk within 20 ps | 9.3 ps at SS, 4.7 ps at FF between the port registers' means | `flow/checks/clock_balance.tcl` on the final database |
+| cfg_clk balanced to core_clk within 20 ps | not known for this database: the 9.3 ps at SS and 4.7 ps at FF that the check gave were timed without the routed wires, and the database is not at hand to measure again; on the reset mend's routed database the mended check reads 45.0 ps at SS and 2.5 ps at FF before the ECO | runs: clock balance check on extracted parasitics |
 | clock port skew and slew | sign-off: core_clk port skew 53.2 ps at SS (at most 47.2), clock slew 102.9 ps at TT on 19 pins (at most 60) | runs: sign-off of the ECO |
 | SRAMs clocked ahead of their input registers by their 50 ps hold (design review R10) | extracted: 95.4 to 148.1 ps ahead at SS, 46.9 to 75.6 ps at FF (one SRAM 3.1 ps short) | `flow/eco_route.tcl` (`eco_sram_clocks.txt`) on the final database |
 | crop interval 4,096 / LANES cycles | 1,024 cycles at LANES = 4, at a read latency of 242 cycles | bench `workload` |
