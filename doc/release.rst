@@ -15,8 +15,10 @@ database, as the requirements allow when closure is not reached.
 The release database is of the RTL before the reset mend of e8037a6, so in
 its netlist the register file can still carry out an AXI4-Lite write that the
 port refused at the first cfg_clk edge of cfg_rst_n (bench run
-``reset_cfg_refused``). The layout of the mended RTL is routed, but its ECO
-stage and sign-off have not been finished.
+``reset_cfg_refused``). The layout of the mended RTL has been through the
+whole flow, and part of sign-off found setup -19.6 ps at SS on one endpoint
+(runs, clock balance check on extracted parasitics); its views and the full
+sign-off have not run.
 
 Views
 -----

@@ -126,4 +126,91 @@ resizer's estimates (``eco_repaired.txt``): SS setup -42.7 ps on one
 endpoint (TNS -42.7 ps), SS hold +5.1 ps, FF setup +198.8 ps, FF hold
 +5.2 ps. The first repair's estimate was -171.7 ps (TNS -12.52 ns).
 
-The ECO route of this repair started at once, in the same `make final`.
+ECO route and threshold-voltage swaps
+-------------------------------------
+
+The ECO route followed in the same `make final`, at 10 threads. It
+destroyed the wires of 4,320 nets for pin access, besides the 1,226 that the
+repair left without wires, and ended under its end rule after step 6, with
+11 violations at raised costs (``eco_route_steps.txt``):
+
+.. code-block:: text
+
+   step  0  7 0 3 8 8 8 0.95 3 1                       17080 violations    67 min
+   step  1  7 -2 3 8 8 8 0.95 0 1                        795 violations   135 min
+   step  2  7 -5 4 8 8 8 0.95 0 1                        194 violations   158 min
+   step  3  7 -3 6 8 8 16 0.95 0 0                        63 violations   174 min
+   step  4  7 0 8 16 32 32 0.95 0 0                       15 violations   188 min
+   step  5  7 -3 8 16 32 32 0.95 0 0                      11 violations   195 min
+   step  6  7 -5 8 16 32 32 0.95 0 0                      11 violations   200 min
+
+The round took 3 h 34 min at a peak of 48.7 GB (``/usr/bin/time``), in one
+round. The router's count of what is left:
+
+.. code-block:: text
+
+   Viol/Layer          M3     V3     M4     V4
+   CutSpcTbl            0      1      0      1
+   Metal Spacing        4      0      4      0
+   Short                1      0      0      0
+
+Wire length is 946,493 um. The threshold-voltage swaps (``flow/eco_vt.tcl``)
+took 1,077 cells to SLVT and took none back for hold. The flow's slack on
+the ECO's extraction, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - SS setup WNS
+     - SS setup TNS
+     - SS hold WNS
+     - FF hold WNS
+   * - routed, before the ECO (``eco_before.txt``)
+     - -122.9
+     - -4,939.1
+     - -2.9
+     - +4.3
+   * - repaired, estimated (``eco_repaired.txt``)
+     - -42.7
+     - -42.7
+     - +5.1
+     - +5.2
+   * - routed ECO (``eco_routed.txt``)
+     - -55.2
+     - -308.0
+     - -11.0
+     - +2.9
+   * - after the swaps (``eco_after.txt``)
+     - -19.6
+     - -19.6
+     - -11.0
+     - +2.9
+
+The one setup miss left is u_merge/u_region/oversize_q, the endpoint that
+the repair could not bring above -42.7 ps either. On the routed ECO every
+SRAM is clocked ahead of its input registers by 169.4 to 228.6 ps at SS and
+78.6 to 116.1 ps at FF, at least the 50 ps that design review R10 asks
+(``eco_sram_clocks.txt``).
+
+The own clock balance check on ``final.odb``, one corner a session:
+
+.. code-block:: text
+
+   corner ss, build/rcg/final.odb, parasitics extracted
+   core_clk        351    487.7    449.8    576.3    126.6     10540    475.1
+   cfg_clk         100    508.0    500.7    520.3     19.7      3840    518.2
+   clock balance FAIL: core_clk and cfg_clk port registers are 20.2 ps apart at ss, at most 20 ps allowed
+
+   corner ff, build/rcg/final.odb, parasitics extracted
+   core_clk        351    308.3    287.9    374.1     86.3     10540    295.8
+   cfg_clk         100    296.2    288.5    302.7     14.2      3840    300.5
+   clock balance PASS: core_clk and cfg_clk port registers are 12.1 ps apart at ff
+
+The ECO's one buffer brought SS from 45.0 to 20.2 ps, as its measured step
+predicted (19.7 ps), and FF from 2.5 to 12.1 ps. A whole BUFx4 moves the
+two corners by 25.3 and 13.1 ps, so no count of them meets 20 ps at both;
+a finer step (a faster twin of one delay buffer, which keeps its wires) is
+not yet in the ECO stage.
+
+SIGNOFF_FIGURES

@@ -313,11 +313,11 @@ and fill. A record of each run that decided something is beside this file.
      - not measured
    * - 2026-12-27 clock balance check
      - 55740d9
-     - the ECO stage's repair again on the routed database of the reset mend, with the clock balance check mended
-     - -42.7 after the ECO's repair (flow, estimated; the first repair: -171.7)
-     - -0.04 (flow, estimated)
-     - +5.1 ps at SS, +5.2 ps at FF (flow, estimated), after 30 hold buffers (the first repair: 3,005)
+     - the ECO stage again on the routed database of the reset mend, with the clock balance check mended, to its final database; part of sign-off
+     - -19.6 on the final database (sign-off; the ECO's first repair estimated -171.7)
+     - -0.02 (sign-off)
+     - -11.0 ps at SS on 5 SRAM read-data endpoints, FF met (sign-off)
      - not measured
-     - not measured
+     - 11 router violations left after the ECO route
      - not measured
      - not measured

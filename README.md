@@ -44,12 +44,17 @@ because the register file had carried out an AXI4-Lite write that its port
 refused at the first cfg_clk edge of cfg_rst_n (bench run `reset_cfg_refused`,
 which fails on the RTL before it). The final database, the GDS, the views in
 `views/` and every layout figure on this page are of the RTL before that
-change. The layout of the current RTL from an empty build/ is routed (15
-router violations left) and repaired by the ECO stage, whose route has not
-run yet, so it has not been finished or signed off. Part of sign-off judged
-its routed database before the ECO: setup -122.9 ps at SS, hold -2.9 ps at
-SS, core_clk port skew 101.5 ps and one LVS short (runs, layout of the reset
-mend).
+change. The layout of the current RTL, built from an empty build/, has been
+through the whole flow to its final database, with the ECO stage rerun once
+the clock balance check was mended (runs, clock balance check on extracted
+parasitics). Part of sign-off judged that database: setup -19.6 ps at SS on
+one endpoint (u_merge/u_region/oversize_q), hold -11.0 ps at SS on 5 SRAM
+read-data endpoints whose SRAM timing is typical only, and FF hold met. 243
+pins exceed the slew limit at SS, 227 of them clock-gate test enables. The
+router leaves 11 violations, and the cfg_clk and core_clk port registers
+stand 20.2 ps apart at SS (at most 20) and 12.1 ps at FF. Its views, the rest
+of sign-off and the own checks have not run on it, so it does not replace
+the release database yet.
 
 ## RTL freeze
 
