@@ -213,4 +213,46 @@ two corners by 25.3 and 13.1 ps, so no count of them meets 20 ps at both;
 a finer step (a faster twin of one delay buffer, which keeps its wires) is
 not yet in the ECO stage.
 
-SIGNOFF_FIGURES
+Part of sign-off on the final database
+--------------------------------------
+
+``signoff run signoff/rcg.toml -j 8 -D stage=final --only
+slack,clocks,electrical --out build/signoff/final-mend``:
+
+.. code-block:: text
+
+   OPEN  slack        39 of 42 items passed, 1083 s
+           fail setup/func/SS: -0.01962 ns (at least 0), u_merge/head[1]$_DFFE_PP_/QN to u_merge/u_region/oversize_q$_DFF_P_/D; 1 of 32690 endpoints miss, by 0.01962 ns in all
+           fail hold/func/SS: -0.01098 ns (at least 0), u_tilebuf/g_buf[1].g_bank[3].u_sram/u_macro/rd_out[15] to rd_data[399]$_DFF_P_/D; 5 of 32689 endpoints miss, by 0.02388 ns in all
+           fail hold/shift/SS: -0.01098 ns (at least 0), (the same path)
+   OPEN  electrical   7 of 13 items passed, 1082 s
+           fail slew/func/SS: 243 pins over; worst _169992_/A 0.6045 ns (at most 0.32)
+
+FF hold passes in both modes. The SS hold misses start at SRAM read
+outputs, whose timing views are typical only, so sign-off marks them as
+estimates. Of the 243 slew pins at SS, 227 are clock-gate test enables on
+the test_mode net, which the ECO's slew repair did not bring under the
+limit. Against the release build's final database (runs, sign-off of the
+ECO), setup went from -72.5 ps on 9 endpoints to -19.6 ps on one, FF hold
+from -6.5 ps to met, and the slew pins at SS from 163 to 243.
+
+The clocks group (1,802 s) fails as on the routed database before the ECO,
+since the ECO stage repairs no clock net: core_clk port skew 101.1 ps at SS
+(at most 47.2) on 9 of 351 port registers, worst
+u_tilebuf/g_buf[0].g_bank[2].sram_addr[2], and clock slew 144.7 ps at TT
+(at most 60) on 13 pins, worst u_tilebuf/read_buf_sampled. cfg_clk and
+rdr_clk port skew pass.
+
+``flow/gds.sh`` wrote ``final.gds`` (no 256x256 cell), and ``signoff run
+signoff/rcg.toml -j 4 -D stage=final --only lvs,routing --out
+build/signoff/final-mend-lvs`` found 1 short in LVS, VDD to the net
+_099948_ (6 of 7 items passed, 297 s). The routing check (1,807 s)
+found 6 violations: 1 short on M3 (VDD and _099948_ at 72.8, 73.7 um), 2
+spacing violations on M3 and 1 on M4 between a supply and another net, and
+one cut spacing violation each on V3 and V4. Four of the six are on gated
+clock nets of the register file or the ingress unit (release build: 11).
+
+Not run on this database: the views, the rest of sign-off (function,
+equivalence, DRC, power, IR and the others) and the own checks besides the
+clock balance. The release database stays the one that sign-off of the ECO
+judged (runs, sign-off of the ECO).

@@ -51,7 +51,8 @@ parasitics). Part of sign-off judged that database: setup -19.6 ps at SS on
 one endpoint (u_merge/u_region/oversize_q), hold -11.0 ps at SS on 5 SRAM
 read-data endpoints whose SRAM timing is typical only, and FF hold met. 243
 pins exceed the slew limit at SS, 227 of them clock-gate test enables. The
-router leaves 11 violations, and the cfg_clk and core_clk port registers
+router leaves 11 violations, sign-off's routing check finds 6 and LVS one
+short, and the cfg_clk and core_clk port registers
 stand 20.2 ps apart at SS (at most 20) and 12.1 ps at FF. Its views, the rest
 of sign-off and the own checks have not run on it, so it does not replace
 the release database yet.
