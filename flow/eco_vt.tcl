@@ -40,6 +40,70 @@ proc data_instances {path_end} {
   return $insts
 }
 
+# cfg_clk trim
+# The ECO moves cfg_clk in whole BUFx4 steps of about 25 ps at SS and 13 ps
+# at FF, which left the slow corner 20.2 ps apart against a 20 ps limit, with
+# no whole count meeting both corners (runs, clock balance check). The SLVT
+# twin of a delay buffer moves cfg_clk a few ps earlier and changes no wire.
+# The differences come from the own clock balance check on the routed
+# database, run before this stage, and the step of one twin is measured here.
+proc check_difference {corner} {
+  set file [open $::reports/final_balance_$corner.txt]
+  set text [read $file]
+  close $file
+  if {![regexp {core_clk less cfg_clk at the port registers: ([-+0-9.]+) ps} $text -> value]} {
+    error "final_balance_$corner.txt holds no clock difference"
+  }
+  return $value
+}
+set slow [check_difference ss]
+set fast [check_difference ff]
+
+set block [ord::get_db_block]
+set delays {}
+foreach inst [$block getInsts] {
+  if {[string match cfg_clk_delay_* [$inst getName]]} {
+    lappend delays [$inst getName]
+  }
+}
+set delays [lsort $delays]
+if {$delays eq ""} {
+  error "eco_vt: no cfg_clk delay buffer"
+}
+set registers [port_registers]
+lassign [clock_difference $registers] slow_before fast_before
+set delay_master [[[$block findInst [lindex $delays 0]] getMaster] getName]
+set delay_twin [slvt_twin [$block findInst [lindex $delays 0]]]
+if {$delay_twin eq ""} {
+  error "eco_vt: no SLVT twin of $delay_master"
+}
+replace_cell [get_cells [lindex $delays 0]] $delay_twin
+lassign [clock_difference $registers] slow_after fast_after
+set slow_step [expr {$slow_after - $slow_before}]
+set fast_step [expr {$fast_after - $fast_before}]
+
+set twins 0
+set best_error [expr {max(abs($slow), abs($fast))}]
+for {set count 1} {$count <= [llength $delays]} {incr count} {
+  set miss [expr {max(abs($slow + $count * $slow_step), abs($fast + $count * $fast_step))}]
+  if {$miss < $best_error} {
+    set twins $count
+    set best_error $miss
+  }
+}
+if {$twins == 0} {
+  replace_cell [get_cells [lindex $delays 0]] [lindex [get_lib_cells */$delay_master] 0]
+}
+foreach name [lrange $delays 1 [expr {$twins - 1}]] {
+  replace_cell [get_cells $name] $delay_twin
+}
+set report [open $reports/eco_vt_balance.txt w]
+puts $report [format "core_clk less cfg_clk, own check on the routed database: slow corner %+.1f ps, fast corner %+.1f ps" $slow $fast]
+puts $report [format "one SLVT delay buffer: %+.1f ps slow, %+.1f ps fast; %d delay buffers" $slow_step $fast_step [llength $delays]]
+puts $report [format "%d SLVT delay buffers, expected slow corner %+.1f ps, fast corner %+.1f ps" $twins \
+  [expr {$slow + $twins * $slow_step}] [expr {$fast + $twins * $fast_step}]]
+close $report
+
 # Every LVT combinational cell on the data part of each setup path that
 # misses at SS, or is within the margin, takes its SLVT twin; the paths are
 # found again until a pass swaps nothing.

@@ -175,9 +175,16 @@ $(RUN_DIR)/eco_routed.odb: $(RUN_DIR)/eco_route.hash
 # threshold-voltage swaps on the routed database, which change no wire
 # (flow/eco_vt.tcl)
 $(RUN_DIR)/final.hash: $(RUN_DIR)/eco_routed.odb FORCE
-	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/eco_vt.tcl flow/eco_reports.tcl $(SDC_FUNC),)
+	$(call stamp,$< $(FLOW_TCL) flow/tree.tcl flow/late_settings.tcl flow/eco_vt.tcl flow/eco_reports.tcl flow/checks/clock_balance.tcl $(SDC_FUNC),)
 
+# The clock balance check fails above 20 ps, which this stage trims, so only
+# its crash stops the stage here.
 $(RUN_DIR)/final.odb: $(RUN_DIR)/final.hash
+	for corner in ss ff; do \
+	  CORNER=$$corner CHECK_DB=$(RUN_DIR)/eco_routed.odb $(OPENROAD) -log $(LOG)/final_balance_$$corner.log \
+	    flow/checks/clock_balance.tcl > $(RUN_DIR)/reports/final_balance_$$corner.txt; \
+	  test $$? -le 1 || exit 1; \
+	done
 	ECO_VT_INPUT=eco_routed ECO_VT_OUTPUT=final $(OPENROAD) -log $(LOG)/eco_vt.log flow/eco_vt.tcl
 
 # placement reports and picture
