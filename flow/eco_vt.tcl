@@ -106,12 +106,15 @@ close $report
 
 # Every LVT combinational cell on the data part of each setup path that
 # misses at SS, or is within the margin, takes its SLVT twin; the paths are
-# found again until a pass swaps nothing.
+# found again until a pass swaps nothing. Each pass takes only the worst path
+# of an endpoint, so an endpoint with many branches needs many passes: on the
+# reset mend's layout the passes ended at 10 with u_merge/u_region/oversize_q
+# at -19.6 ps behind LVT cells, and swapped nothing after pass 25, at -6.7 ps.
 set setup_margin 5
 set hold_margin $::eco_hold_margin
 set swapped {}
 report_slack $reports/eco_vt_before.txt
-for {set pass 1} {$pass <= 10} {incr pass} {
+for {set pass 1} {$pass <= 50} {incr pass} {
   set count 0
   foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 5000 \
       -endpoint_path_count 1 -slack_max $setup_margin] {
