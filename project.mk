@@ -1,6 +1,6 @@
 SIGNOFF := signoff run signoff/rcg.toml -j $(THREADS)
 
-.PHONY: ci design-files ci-bench ci-early model-check xcheck signoff
+.PHONY: ci design-files ci-bench ci-early model-check xcheck signoff power-sources
 
 # continuous integration
 ci: design-files model-check ci-bench ci-flow ci-early xcheck
@@ -28,6 +28,11 @@ STAGE_CHECKS := $(if $(filter final,$(STAGE)),,FINAL_ODB=$(RUN_DIR)/$(STAGE).odb
 signoff: $(RUN_DIR)/$(STAGE).gds $(RUN_DIR)/$(STAGE).png views $(if $(filter final,$(STAGE)),,$(RUN_DIR)/$(STAGE).v)
 	$(SIGNOFF) -D stage=$(STAGE) --out build/signoff/rcg; \
 	status=$$?; $(MAKE) own-checks own-checks-fail $(STAGE_CHECKS) && exit $$status
+
+# feed points of sign-off's drop analysis, committed, which move with the
+# power grid whenever the outline changes
+power-sources: $(RUN_DIR)/pdn.odb
+	SOURCES=signoff/rcg_sources.toml $(OPENROAD) -log $(LOG)/power_sources.log flow/power/sources.tcl
 
 # netlist of the routed database, for the own checks with STAGE=route
 $(RUN_DIR)/route.v: $(RUN_DIR)/route.odb flow/netlist.tcl
