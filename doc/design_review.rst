@@ -107,8 +107,11 @@ First round
        lead by 95.3 to 148.4 ps at SS and 46.9 to 75.8 ps at FF (runs,
        sign-off of the routed database), and on the ECO's final database by
        95.4 to 148.1 ps at SS and 46.9 to 75.6 ps at FF, one of them 3.1 ps
-       short of its 50 ps hold at FF; no SRAM input misses hold at sign-off
-       (runs, sign-off of the ECO; open item macro_clock).
+       short of its 50 ps hold at FF (runs, sign-off of the ECO). On the
+       final database of release 1.1 they lead by 169.4 to 228.6 ps at SS and
+       78.6 to 116.1 ps at FF, and no SRAM input misses hold at sign-off;
+       the larger lead costs hold on five SRAM read paths at SS (runs,
+       sign-off of the reset mend; open item rcg:slack).
    * - R11
      - The chip grid's drop adds to the block's 3%.
      - serious as reported
@@ -120,7 +123,9 @@ First round
        the SRAMs' power taken from their views (runs, first sign-off); on the
        routed four-lane database, 0.84% on VDD and 0.78% on VSS at 67.2 mW
        (runs, sign-off of the routed database), and on the ECO's final
-       database the same at 67.4 mW (runs, sign-off of the ECO)
+       database the same at 67.4 mW (runs, sign-off of the ECO); on the
+       final database of release 1.1, 0.71% on VDD and 0.68% on VSS at 67.4 mW (runs, sign-off of the reset
+       mend)
 
 Second round
 ------------

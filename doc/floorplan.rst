@@ -29,34 +29,34 @@ tracks when the SRAMs sit on the core's south edge. The die adds a margin of
 2.16 um on every side for the pins. The script estimates the tap count from
 the tap spacing before the rows exist, which overstates it.
 
-.. list-table:: Outline from the synthesized netlist at LANES = 4, freeze 4b86401
+.. list-table:: Outline from the synthesized netlist at LANES = 4, RTL of e8037a6
    :header-rows: 1
 
    * - Quantity
      - Value
      - Source
    * - Standard cells
-     - 15,525.5 um2
-     - 126,493 cells, LEF footprints
+     - 15,667.2 um2
+     - 127,265 cells, LEF footprints
    * - SRAMs
      - 11,235.8 um2
      - 8 x 16.72 x 84 um
    * - Taps and end caps
-     - 191.8 um2
-     - as inserted (the script's estimate before the rows exist is 8,919 cells)
+     - 191.4 um2
+     - 6,565 cells as inserted (the script's estimate before the rows exist is 8,963)
    * - Core
-     - 401.760 x 133.920 um
-     - 53,803.7 um2, 50.10% filled at the floorplan
+     - 397.440 x 136.080 um
+     - 54,083.6 um2, 50.10% filled at the floorplan
    * - Die
-     - 406.080 x 138.240 um
-     - 56,136.5 um2
+     - 401.760 x 140.400 um
+     - 56,407.1 um2
 
 The script recomputes these figures from the synthesized netlist on every
 run. The utilization is that of the own utilization check on the floorplan
 database. The die stays under the 58,138 um2 of the first outline at
 LANES = 8, which the specification holds as a ceiling. The core is 1.6 times
 the area of the planning estimate (311.04 x 108.00 um), because the complete
-RTL synthesizes to about 126,500 cells instead of 50,000.
+RTL synthesizes to about 127,300 cells instead of 50,000.
 
 Unit areas
 ----------
@@ -74,32 +74,32 @@ so the gates in front of them count as top level.
      - Cells
      - Area (um2)
    * - merge
-     - 48,561
-     - 5,803.0
+     - 48,576
+     - 5,811.4
    * - resample
-     - 22,759
-     - 2,561.6
+     - 23,503
+     - 2,642.1
    * - project
-     - 19,381
-     - 2,152.6
+     - 20,018
+     - 2,218.5
    * - regs
-     - 6,712
-     - 1,489.7
-   * - fetch
-     - 12,356
-     - 1,427.0
+     - 6,707
+     - 1,489.9
    * - top level
-     - 13,550
-     - 1,473.7
+     - 12,831
+     - 1,451.6
+   * - fetch
+     - 12,448
+     - 1,435.6
    * - ingress
-     - 1,404
+     - 1,410
      - 356.3
    * - tile buffer (registers)
      - 1,530
      - 224.8
    * - pair, reset synchronizers
-     - 240
-     - 36.6
+     - 242
+     - 36.8
 
 Macro placement
 ---------------
@@ -133,17 +133,17 @@ read data registers and the select between the two buffers.
      - 4.32 um
      - two halos, covered by a hard placement blockage
    * - Lane column
-     - 34.776 um
-     - resampler area over the core height at 55% (2,561.6 um2 / 133.92 um
+     - 35.316 um
+     - resampler area over the core height at 55% (2,642.1 um2 / 136.08 um
        / 0.55), rounded to whole sites
 
 The pairs are placed from the east edge of the core westwards: pair 3 is flush
 with the east edge, pair 2 backs onto it across a gap, the lane column follows,
 then pair 1, a gap and pair 0. Every SRAM is flush with the core's south edge
 and on the site grid. The front end takes the rest of the core west of pair 0,
-which is 150.984 um. The band of 47.8 um north of the SRAMs carries the write
+which is 146.124 um. The band of 49.9 um north of the SRAMs carries the write
 bus eastwards and the read data to the lanes, and takes front end logic too,
-since the front end holds 12,739 um2 of cells against 20,220 um2 of core west
+since the front end holds 12,800 um2 of cells against 19,885 um2 of core west
 of pair 0.
 
 .. list-table:: Column positions from the west edge of the core
@@ -154,22 +154,22 @@ of pair 0.
      - To
    * - front end
      - 0
-     - 150.984 um
+     - 146.124 um
    * - pair 0
-     - 150.984 um
-     - 202.824 um
+     - 146.124 um
+     - 197.964 um
    * - pair 1
-     - 207.144 um
-     - 258.984 um
+     - 202.284 um
+     - 254.124 um
    * - lane column
-     - 258.984 um
-     - 293.760 um
+     - 254.124 um
+     - 289.440 um
    * - pair 2
-     - 293.760 um
-     - 345.600 um
+     - 289.440 um
+     - 341.280 um
    * - pair 3
-     - 349.920 um
-     - 401.760 um
+     - 345.600 um
+     - 397.440 um
 
 The merge window's compare-and-select is where congestion is expected, so
 every cell of the merge unit, found by the register cones described under
@@ -396,8 +396,8 @@ database, since a twin has the same footprint and pins and no wire changes;
 a swap goes back where its cell lies on a hold path within the 5 ps hold
 margin at FF and on no such setup path, or on a path that misses hold
 (``flow/eco_vt.tcl``).
-On the final database SLVT is 4.9% of the cells (runs, sign-off of the
-ECO). RVT appears only as the port driver model
+On the final database of release 1.1 SLVT is 4.0% of the cells (runs,
+sign-off of the reset mend). RVT appears only as the port driver model
 (``BUFx4_ASAP7_75t_R``). Flip-flops map to cells with a scan twin
 (``DFFHQNx1`` to ``DFFHQNx3``). ``DFFHQx4`` has none and is excluded. The
 reset synchronizers keep ``DFFASRHQNx1`` for their asynchronous clear.

@@ -33,7 +33,8 @@ The AXI4-Lite master must run on the same ``cfg_clk``, since the slave's ports
 are timed against it.
 
 The insertion delays below are those of the timing models in ``views/``,
-written from the ECO's final database (runs, sign-off of the ECO). They are
+written from the final database of release 1.1 (runs, sign-off of the reset
+mend). They are
 the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
 from the clock port to the earliest and the latest clock pin. The earliest
 core_clk pins are the SRAMs', which the clock plan of the floorplan document
@@ -46,23 +47,26 @@ puts ahead of their input registers.
      - SS, earliest to latest (ps)
      - FF, earliest to latest (ps)
    * - ``core_clk``
-     - 222.3 to 462.9
-     - 154.4 to 308.2
+     - 177.1 to 545.1
+     - 132.4 to 369.2
    * - ``cfg_clk``
-     - 321.4 to 437.9
-     - 189.0 to 269.1
+     - 466.0 to 510.9
+     - 274.6 to 303.9
    * - ``rdr_clk``
-     - 176.4 to 202.7
-     - 112.5 to 129.5
+     - 160.2 to 203.7
+     - 101.5 to 129.2
 
 The chip holds the two ports within 20 ps of each other, and the block must
 then reach its core_clk and cfg_clk port registers within 20 ps of each other
 too. The own clock balance check compares the means of the two clocks'
 port registers at SS and at FF on extracted parasitics, and the ECO stage
-adds or takes out cfg_clk delay buffers at the port from its figures. Its
-figures on the release database, 9.3 ps at SS and 4.7 ps at FF, were timed
-without the routed wires, so that database's balance is not known (runs,
-clock balance check on extracted parasitics).
+adds or takes out cfg_clk delay buffers at the port from its figures, then
+gives some of them their SLVT twins for a finer step after its route. On the
+final database of release 1.1 it reads 12.4 ps at SS and 14.4 ps at FF (runs,
+sign-off of the reset mend). The figures that it gave for release 1.0, 9.3 ps
+at SS and 4.7 ps at FF, were timed without the routed wires, so that
+database's balance is not known (runs, clock balance check on extracted
+parasitics).
 
 Resets
 ------
@@ -170,15 +174,17 @@ feed it where they cross the block's M7 straps. The 3% static drop is the
 block's own share, measured from those crossings down; the chip grid above has
 a budget of its own. The static drop analysis assumes M8 straps every 21.6 um,
 with VSS straps halfway between those of VDD, and feeds each rail at every
-crossing with its own M7 straps (``flow/power/sources.tcl`` writes the points
-into ``signoff/rcg_sources.toml`` from the power grid).
+crossing with its own M7 straps (``make power-sources`` writes the points
+into ``signoff/rcg_sources.toml`` from the power grid, with
+``flow/power/sources.tcl``).
 
-On the ECO's final database, sign-off's power check puts the block at 67.4
-mW at the activity of the testbench's workload run (3.4 mW of it leakage,
-47.9 mW the SRAMs'), and its static analysis from those feed points gives a
-worst drop of 5.3 mV (0.84%) on VDD and 4.9 mV (0.78%) on VSS, against the
-3% of the block's own grid (runs, sign-off of the ECO). The chip grid's drop
-down to the M8 crossings adds to these figures, so the chip's own budget must cover the
+On the final database of release 1.1, sign-off's power check puts the block
+at 67.4 mW at the activity of the testbench's workload run (3.3 mW of it
+leakage, 47.9 mW the SRAMs'), and its static analysis from those feed points
+gives a worst drop of 4.5 mV (0.71%) on VDD and 4.3 mV (0.68%) on VSS,
+against the 3% of the block's own grid (runs, sign-off of the reset mend).
+The chip grid's drop down to the M8 crossings adds to these figures, so the
+chip's own budget must cover the
 rest of the supply tolerance. The SRAMs' power is only what their Liberty
 view gives, which has a typical corner only, so both figures are estimates.
 
@@ -187,7 +193,7 @@ Hand-off views
 
 ``make views`` builds the views below from the ECO's database, and ``make
 views STAGE=route`` from the routed database before the ECO. The views of
-release 1.0 are of the ECO's final database. The GDS is written to
+release 1.1 are of the ECO's final database of e8037a6. The GDS is written to
 ``build/rcg/STAGE.gds``
 and the rest to ``build/rcg/views/``. The
 LEF abstract and the two timing models are also kept in ``views/``, copied
@@ -249,8 +255,8 @@ obstruction and an order file with two pins swapped.
 What was run
 ------------
 
-The figures of these notes come from the sign-off run on the ECO's final
-database (runs, sign-off of the ECO), from the testbench
+The figures of these notes come from the sign-off run on the final
+database of release 1.1 (runs, sign-off of the reset mend), from the testbench
 runs of the specification and from the own checks named with them. The
 following were not run or rest on simpler models:
 

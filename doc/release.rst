@@ -1,24 +1,21 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of ``rcg`` hands over the ECO stage's final database of the
-four-lane design (RTL freeze 4b86401), built from 46a14a2: the routed
-database of 93ffb94, repaired on extracted parasitics, routed again, and
-given threshold-voltage swaps that change no wire. The design is not signed
-off. Setup and hold still miss on a few paths, and signal slew, clock skew
-and clock slew, routing, LVS and DRC carry the misses listed below; what is
-left needs new wires, another ECO route, which on a routed database costs
-about three hours before it gains anything (runs, ECO route finished, and
-threshold-voltage swaps). The release goes out from the best routed
-database, as the requirements allow when closure is not reached.
+Release 1.1 of ``rcg`` hands over the ECO stage's final database of the
+four-lane design built from e8037a6, the RTL with the reset mend: the
+routed database of that RTL, repaired on extracted parasitics, routed
+again, and given threshold-voltage swaps and a cfg_clk trim that change no
+wire. The design is not signed off. Setup misses on one path and hold at SS
+on five SRAM read paths, and signal slew, clock skew and clock slew, routing,
+LVS and DRC carry the misses listed below. What is left needs new wires,
+another ECO route, which on this database took 3 h 34 min (runs, clock
+balance check on extracted parasitics). The release goes out from the best
+routed database, as the requirements allow when closure is not reached.
 
-The release database is of the RTL before the reset mend of e8037a6, so in
-its netlist the register file can still carry out an AXI4-Lite write that the
-port refused at the first cfg_clk edge of cfg_rst_n (bench run
-``reset_cfg_refused``). The layout of the mended RTL has been through the
-whole flow, and part of sign-off found setup -19.6 ps at SS on one endpoint
-(runs, clock balance check on extracted parasitics); its views and the full
-sign-off have not run.
+Release 1.1 replaces release 1.0 (46a14a2), whose netlist is of the RTL
+before the reset mend. In that netlist the register file can carry out an
+AXI4-Lite write that its port refused at the first cfg_clk edge of
+cfg_rst_n (bench run ``reset_cfg_refused``).
 
 Views
 -----
@@ -60,25 +57,33 @@ views STAGE=route`` builds the same from the routed database before the ECO.
 Sign-off's rebuilt check compares the three views in ``views/`` with the ones
 that each run builds.
 
+The die of release 1.1 is 401.760 x 140.400 um against 406.080 x 138.240 um
+in release 1.0, because the floorplan follows the synthesized area, which the
+reset mend raised from 15,525.5 to 15,667.2 um2 and which took the core
+height one 2.16 um step up. The pin orders on every edge are unchanged, and
+the pins lie at new positions, which the pin tables give.
+
 Verdict
 -------
 
-The whole sign-off configuration ran on the release database with ``make
-signoff`` (runs, sign-off of the ECO):
+The whole sign-off configuration ran on the release database (runs,
+sign-off of the reset mend):
 
 .. code-block:: text
 
    SIGNOFF OPEN rcg (not signed off): 23 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults, record
 
 The rebuilt check passed: the views in ``views/`` are those that the run
-built. The run's database comes from a build whose route and ECO route ran
-in saved rounds over several working sessions; one ``make signoff`` from a
-fresh clone with an empty build/ has not yet run to its end. Every open check stands in the list below. The own checks passed, and each
-failed on its bad input; the clock balance check's pass was timed without
-the routed wires (runs, clock balance check on extracted parasitics), so
-the release database's balance is not known. The design is
-not signed off, and ``signoff run --release`` was not run, since nothing may
-be open for it.
+built. The run's database comes from a build whose route ran in saved
+rounds over two working sessions; one ``make signoff`` from a fresh clone
+with an empty build/ has not yet run to its end. Every open check stands in
+the list below. The own checks passed on the same database, and each failed
+on its bad input; the cfg_clk and core_clk port registers stand 12.4 ps
+apart at SS and 14.4 ps at FF. A first run on the same database had failed
+its ir check on feed points of the release 1.0 outline, so the feed points
+were written again from the current power grid and the whole configuration
+ran again. The design is not signed off, and ``signoff run --release`` was
+not run, since nothing may be open for it.
 
 Open items
 ----------
@@ -89,28 +94,26 @@ Open items
    * - Item
      - Figure on the release database
    * - locked_cells
-     - 126,501 synthesized cells at LANES = 4 against the estimate of about
+     - 127,273 synthesized cells at LANES = 4 against the estimate of about
        50,000; the specification's size section gives the cause
    * - rcg:slack
-     - func setup -72.5 ps at SS (9 endpoints, TNS -0.30 ns), on paths that
-       the ECO route lengthened; func hold -6.5 ps at FF on one cfg_clk to
-       core_clk path
+     - func setup -6.7 ps at SS on one endpoint,
+       u_merge/u_region/oversize_q; func hold -11.0 ps at SS on 5 SRAM
+       read-data endpoints (TNS -23.9 ps), whose SRAM timing is typical only
    * - rcg:electrical
-     - 163 pins over the 320 ps slew limit at SS, 108 of them on the
-       test_mode net
+     - 243 pins over the 320 ps slew limit at SS, 228 of them clock-gate
+       test enables on the test_mode net
    * - rcg:clocks
-     - core_clk port skew 53.2 ps at SS (at most 47.2); clock slew 102.9 ps
-       at TT on 19 pins (at most 60)
+     - core_clk port skew 101.1 ps at SS (at most 47.2) on 9 of 351 port
+       registers, SRAM address registers that the clock plan clocks late;
+       clock slew 144.7 ps at TT on 13 pins (at most 60)
    * - rcg:routing
-     - 11 violations, 10 of them between VDD or VSS and register-file nets
-       on M3 and M4
+     - 6 violations on M3, M4, V3 and V4: 1 short and 3 spacing violations
+       between VDD or VSS and another net, and 2 cut spacing violations; 4
+       of the 6 on gated clock nets
    * - rcg:lvs
-     - 1 short, VDD to a gated clock net of the register file and two
-       other nets
+     - 1 short, VDD to the net ``_099948_``
    * - rcg:drc
-     - 6 M4 markers (M4.AUX.3, M4.S.1) in the 115 windows drawn
-   * - macro_clock
-     - SRAMs lead their input registers by 46.9 to 75.6 ps at FF, one of them
-       3.1 ps short of its 50 ps hold requirement
+     - 1 V4 spacing marker in the 123 windows drawn
 
 Each row of ``signoff/pending`` gives the cause and the attempts made.

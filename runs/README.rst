@@ -321,3 +321,13 @@ and fill. A record of each run that decided something is beside this file.
      - 11 router violations left after the ECO route
      - not measured
      - not measured
+   * - 2026-12-27 sign-off of the reset mend
+     - a9a4538
+     - the ECO stage's last step again on the reset mend's routed ECO, with the cfg_clk trim and 26 swap passes, to its final database; whole sign-off (release 1.1)
+     - -6.7 on the final database (sign-off)
+     - -0.01 (sign-off)
+     - -11.0 ps at SS on 5 SRAM read-data endpoints, FF met (sign-off)
+     - not measured
+     - 6 violations in sign-off's router check, 1 LVS short, 1 DRC marker
+     - 139,360 in the final database
+     - 18,475 (sign-off)

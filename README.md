@@ -8,54 +8,36 @@ pyramid over AXI4 into a double-buffered tile memory of eight 256x128 SRAMs,
 and resampled by four bilinear lanes (LANES = 4) onto a 64-bit AXI4-Stream.
 It is one flat level on ASAP7, timed at 943 ps on core_clk.
 
-![Final layout after the ECO, run 2026-12-26 sign-off of the ECO (LANES = 4)](doc/layout.png)
+![Final layout after the ECO, run 2026-12-27 sign-off of the reset mend (LANES = 4)](doc/layout.png)
 
-Release 1.0 hands over the ECO stage's final database of the four-lane
-design, built from 46a14a2, and the design is not signed off. Its figures
-come from the sign-off run on that database (runs, sign-off of the ECO),
-which passes the function, logic, power, grid, placement and view checks
-and gives SIGNOFF OPEN: what fails is on the pending list. Setup misses by
-72.5 ps at SS on 9 endpoints (TNS -0.30 ns); on the worst path the ECO
-route joined a repaired net by 177 um of wire between cells 19 um apart, and
-the threshold-voltage swaps after the route took the miss from -238.8 ps
-without changing a wire. Hold misses by
-6.5 ps at FF on one cfg_clk to core_clk path. 163 pins exceed the slew
-limit at SS, 108 of them clock-gate test enables on the test_mode net. The
-router check finds 11 violations and LVS one short, between the supplies
-and nets of the register file, with six DRC markers on M4 there. The
-core_clk port skew is 53.2 ps against 47.2, and 19 clock pins exceed the
-60 ps clock slew at TT. How far apart the cfg_clk and core_clk port
-registers stand on it is not known, since the check that read 9.3 ps at SS
-and 4.7 ps at FF timed it without the routed wires (runs, clock balance
-check on extracted parasitics). The ECO route ended
-at 19 violations of its own count, because one more of its rounds costs
-about three hours before it gains anything (runs, ECO route finished, and
-threshold-voltage swaps). What is left needs new wires, which is another ECO
-route. These figures come from a build whose route and ECO route ran in
-saved rounds over several working sessions; one `make signoff` from a fresh
-clone with an empty build/ has not yet run to its end, so it is not shown
-that such a run gives the same figures. Open items are listed in
-`signoff/pending`, and the release notes (Release 1.0) give the views and
-the verdict.
+Release 1.1 hands over the ECO stage's final database of the four-lane
+design, built from e8037a6, and the design is not signed off. Its figures
+come from the sign-off run on that database (runs, sign-off of the reset
+mend), which passes the function, logic, power, grid, placement and view
+checks and gives SIGNOFF OPEN: what fails is on the pending list. Setup
+misses by 6.7 ps at SS on one endpoint, u_merge/u_region/oversize_q, which
+the threshold-voltage swaps after the ECO route, given more passes, took
+from -19.6 ps without changing a wire. Hold misses by 11.0 ps at SS on five
+SRAM read-data paths, where the SRAM's timing view is typical only, and is
+met at FF with 0.2 ps to spare. 243
+pins exceed the slew limit at SS, 228 of them clock-gate test enables on the
+test_mode net. The router check finds 6 violations, LVS one short of VDD to
+a signal net, and DRC one V4 spacing marker. The core_clk port skew is 101.1
+ps against 47.2, on SRAM address registers that the clock plan clocks late,
+and 13 clock pins exceed the 60 ps clock slew at TT. The cfg_clk and
+core_clk port registers stand 12.4 ps apart at SS and 14.4 ps at FF. What is
+left needs new wires, which is another ECO route of about three and a half
+hours. These figures come from a build whose route ran in saved rounds over
+two working sessions; one `make signoff` from a fresh clone with an empty
+build/ has not yet run to its end, so it is not shown that such a run gives
+the same figures. Open items are listed in `signoff/pending`, and the
+release notes (Release 1.1) give the views and the verdict.
 
-The RTL has changed since that layout. From e8037a6 the register file and the
-crop port complete a handshake only at an edge at which their port shows one,
-because the register file had carried out an AXI4-Lite write that its port
-refused at the first cfg_clk edge of cfg_rst_n (bench run `reset_cfg_refused`,
-which fails on the RTL before it). The final database, the GDS, the views in
-`views/` and every layout figure on this page are of the RTL before that
-change. The layout of the current RTL, built from an empty build/, has been
-through the whole flow to its final database, with the ECO stage rerun once
-the clock balance check was mended (runs, clock balance check on extracted
-parasitics). Part of sign-off judged that database: setup -19.6 ps at SS on
-one endpoint (u_merge/u_region/oversize_q), hold -11.0 ps at SS on 5 SRAM
-read-data endpoints whose SRAM timing is typical only, and FF hold met. 243
-pins exceed the slew limit at SS, 227 of them clock-gate test enables. The
-router leaves 11 violations, sign-off's routing check finds 6 and LVS one
-short, and the cfg_clk and core_clk port registers
-stand 20.2 ps apart at SS (at most 20) and 12.1 ps at FF. Its views, the rest
-of sign-off and the own checks have not run on it, so it does not replace
-the release database yet.
+Release 1.0 (46a14a2) was of the RTL before the reset mend of e8037a6, from
+which the register file and the crop port complete a handshake only at an
+edge at which their port shows one. The register file had carried out an
+AXI4-Lite write that its port refused at the first cfg_clk edge of cfg_rst_n
+(bench run `reset_cfg_refused`, which fails on the RTL before the mend).
 
 ## RTL freeze
 
@@ -70,34 +52,39 @@ of the four-lane rebuild: 50.10%). The specification's size section gives the
 cells by unit against the planned 50,000. A later RTL change needs a reason
 from a report, a review or a failing test. The one such change so far is the
 reset mend of e8037a6, whose reason is the failing bench run
-`reset_cfg_refused`, and it adds no function.
+`reset_cfg_refused`, and it adds no function. Its synthesis gives 127,273
+cells, 127,265 standard cells (15,667.2 um2), which takes the core of
+release 1.1 to 397.440 x 136.080 um and the die to 401.760 x 140.400 um
+(56,407.1 um2, still under the locked 58,138 um2), at 50.10%
+(`flow/checks/utilization.tcl` on the floorplan of the reset mend's layout).
 
 ## Targets and results
 
-Figures marked "sign-off" come from the sign-off run on the ECO's final
-database (runs, sign-off of the ECO), run from 46a14a2; own checks ran on
-the same database after it.
+Figures marked "sign-off" come from the sign-off run on the final database
+of release 1.1 (runs, sign-off of the reset mend), run from a9a4538; own
+checks ran on the same database in the `make signoff` just before it, which
+differed only in its drop analysis feed points.
 
 | Target (requirements) | Result | Run |
 |---|---|---|
-| core_clk 943 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | sign-off: -72.5 ps at SS on extracted parasitics, 9 endpoints, TNS -0.30 ns | runs: sign-off of the ECO |
-| cfg_clk 1,886 ps, rdr_clk 2,500 ps | sign-off: cfg_clk paths 37.9 ps to spare at SS, rdr_clk paths 1,254.9 ps | same |
-| hold 8 ps at FF | sign-off: -6.5 ps at FF in func on one cfg_clk to core_clk path; shift passes | same |
-| cfg_clk balanced to core_clk within 20 ps | not known for this database: the 9.3 ps at SS and 4.7 ps at FF that the check gave were timed without the routed wires, and the database is not at hand to measure again; on the reset mend's routed database the mended check reads 45.0 ps at SS and 2.5 ps at FF before the ECO | runs: clock balance check on extracted parasitics |
-| clock port skew and slew | sign-off: core_clk port skew 53.2 ps at SS (at most 47.2), clock slew 102.9 ps at TT on 19 pins (at most 60) | runs: sign-off of the ECO |
-| SRAMs clocked ahead of their input registers by their 50 ps hold (design review R10) | extracted: 95.4 to 148.1 ps ahead at SS, 46.9 to 75.6 ps at FF (one SRAM 3.1 ps short) | `flow/eco_route.tcl` (`eco_sram_clocks.txt`) on the final database |
+| core_clk 943 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | sign-off: -6.7 ps at SS on extracted parasitics, 1 endpoint | runs: sign-off of the reset mend |
+| cfg_clk 1,886 ps, rdr_clk 2,500 ps | sign-off: cfg_clk paths 7.8 ps to spare at SS, on a core_clk to cfg_clk clock-gate enable, rdr_clk paths 1,296.4 ps | same |
+| hold 8 ps at FF | sign-off: +0.2 ps at FF; -11.0 ps at SS on 5 SRAM read-data endpoints, an estimate on the SRAM's typical-only view | same |
+| cfg_clk balanced to core_clk within 20 ps | 12.4 ps at SS, 14.4 ps at FF between the port registers' means | `flow/checks/clock_balance.tcl` on the final database |
+| clock port skew and slew | sign-off: core_clk port skew 101.1 ps at SS on 9 of 351 port registers (at most 47.2), clock slew 144.7 ps at TT on 13 pins (at most 60) | runs: sign-off of the reset mend |
+| SRAMs clocked ahead of their input registers by their 50 ps hold (design review R10) | extracted: 169.4 to 228.6 ps ahead at SS, 78.6 to 116.1 ps at FF | `flow/eco_route.tcl` (`eco_sram_clocks.txt`) on the routed ECO, whose clocks the last step leaves as they are |
 | crop interval 4,096 / LANES cycles | 1,024 cycles at LANES = 4, at a read latency of 242 cycles | bench `workload` |
 | read-to-beat at most 8 cycles | 7 | same |
 | projection at one pair every 3 cycles | 3.001 cycles a pair over 508 pairs | bench `projection_rate` |
 | projection within 0.25 pixel of floating point | 0.1553 pixel worst over 21 draws of the study (0.0848 on its first), sampled, not a bound | `python3 model/wordlength.py --draws 21` |
-| about 50,000 placed cells | 126,501 synthesized; 137,189 standard cells in the final database, without SRAMs, taps and fill; the specification's size section gives the cause | runs: four-lane rebuild; `flow/checks/vt_mix.tcl` on the final database |
-| outline 3:1, 50% starting utilization | 401.760 x 133.920 um core, 50.10% at floorplan | `flow/checks/utilization.tcl` |
-| SLVT at most 25% of cells | 4.9% of 137,189 cells in the final database | `flow/checks/vt_mix.tcl` on the final database |
+| about 50,000 placed cells | 127,273 synthesized; 139,360 standard cells in the final database, without SRAMs, taps and fill; the specification's size section gives the cause | runs: sign-off of the reset mend; `flow/checks/vt_mix.tcl` on the final database |
+| outline 3:1, 50% starting utilization | 397.440 x 136.080 um core, 50.10% at floorplan | `flow/checks/utilization.tcl` |
+| SLVT at most 25% of cells | 4.0% of 139,360 cells in the final database | `flow/checks/vt_mix.tcl` on the final database |
 | no 256x256 instance in netlist or GDS | final netlist and GDS clean | `flow/checks/no_256x256.sh` on the final database |
-| slew at most 320 ps | sign-off: 163 pins over at SS, worst 561.1 ps, 108 of them on the test_mode net | runs: sign-off of the ECO |
-| static IR drop at most 3% per rail | sign-off: 0.84% on VDD, 0.78% on VSS, at 67.4 mW | same |
+| slew at most 320 ps | sign-off: 243 pins over at SS, worst 604.5 ps, 235 of them on the test_mode tree | runs: sign-off of the reset mend |
+| static IR drop at most 3% per rail | sign-off: 0.71% on VDD, 0.68% on VSS, at 67.4 mW | same |
 | full scan in 8 chains | shift simulation passes on the final netlist, 2,170 cycles through chains of 1,114 to 2,106 flops | `flow/scan/shift_sim.sh` on the final netlist |
-| signals on M1 to M7, clean route, DRC and LVS | ECO route: 19 violations left in its own count; sign-off: 11 routing violations and 1 LVS short between the supplies and register-file nets, 6 DRC markers on M4 in the 115 windows drawn | runs: ECO route finished, and threshold-voltage swaps; sign-off of the ECO |
+| signals on M1 to M7, clean route, DRC and LVS | ECO route: 11 violations left in its own count; sign-off: 6 routing violations, 1 LVS short of VDD to a signal net, 1 DRC marker on V4 in the 123 windows drawn | runs: clock balance check on extracted parasitics; sign-off of the reset mend |
 | coverage 90% of lines and branches | 100% of lines and of branches | sign-off `coverage` |
 | mutants | 30 of 30 over all modules, 19 of 20 in control logic (rs_busy stuck at 1 is not observable at any port) | sign-off `mutants` |
 
@@ -155,4 +142,6 @@ two timing models into `views/`, where sign-off compares them with the built
 ones, and regenerates the pin tables of the integration notes (`make
 pin-tables`), which are checked against the neighbors' order files and the
 abstract. `make views-fail` shows both checks failing on bad inputs.
-`make build/rcg/STAGE.png` draws any stage's database. `build/` should be a link to a cache folder.
+`make build/rcg/STAGE.png` draws any stage's database. `make power-sources`
+writes the feed points of sign-off's drop analysis (`signoff/rcg_sources.toml`)
+from the power grid, and must run again whenever the outline changes. `build/` should be a link to a cache folder.
