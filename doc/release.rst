@@ -115,5 +115,9 @@ Open items
      - 1 short, VDD to the net ``_099948_``
    * - rcg:drc
      - 1 V4 spacing marker in the 123 windows drawn
+   * - projection_accuracy
+     - 0.2559 pixel on u for one camera and detection inside the input
+       range, against 0.25; the specification's word length section gives
+       the case
 
 Each row of ``signoff/pending`` gives the cause and the attempts made.

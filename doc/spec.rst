@@ -80,7 +80,7 @@ projected pixel ``(u, v) = (floor(U / D), floor(V / D))`` lies outside
 
 The unit forms ``R = 1 / D`` once and obtains ``u`` and ``v`` by multiplying.
 The fixed-point formats of the coefficients, the reciprocal and the products,
-and the margin that they leave against the 0.25 pixel requirement, are given in
+and the errors that they give against the 0.25 pixel requirement, are given in
 the section on word lengths.
 
 Boxes

@@ -136,8 +136,31 @@ bound over the input range. The same study on the draws of seeds 1 to 21
 (``python3 model/wordlength.py --draws 21``) reaches 0.1553 pixel on ``u`` at
 seed 17, for a point 3,940 pixels from the image's left edge at a depth of
 0.256 m, just beyond a near plane of 0.25 m, and at most 0.0928 pixel on a box
-size (seed 5, a box height). That leaves a margin of 0.095 pixel against the
-0.25 pixel requirement. The reciprocal's relative error, checked over all
+size (seed 5, a box height). These draws leave 0.095 pixel against the 0.25
+pixel requirement, but the formats do not: the camera below, inside the
+input range, misses it (open item projection_accuracy).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Value
+   * - image, fx and fy codes
+     - 4,096 x 4,096, 8818 and 8849
+   * - principal point (pixels)
+     - 2076.4481779922276, 2013.3999261391245
+   * - yaw, pitch, roll (rad)
+     - 2.307297824158632, 0.3158089263703722, -0.19641022742598152
+   * - camera centre (m)
+     - 2.9221815432968685, 2.855434516625323, -2.880468627932274
+   * - NEAR, detection x, y, z (Q9.7 codes)
+     - 32; 476, 461, -467
+   * - depth, error on u
+     - 0.25534 m, 0.2559 pixel
+
+The datapath uses no coefficient bit below bit 6, so the rounding of the
+coefficients enters U and D in proportion to the detection's coordinates
+and is then divided by a depth just above the near plane. The reciprocal's relative error, checked over all
 2^16 mantissas, is at most 2^-15.87. On the first draw, each word length one
 bit shorter raises the worst error as follows.
 
