@@ -1,10 +1,12 @@
 """Word lengths of the projection datapath against the floating-point model.
 
-Cameras and detections are drawn over the input range of the specification,
-the matrix is composed in floating point and rounded to its registers, and
-the bit-exact model is compared with the unrounded projection. Run from the
-repository root: python3 model/wordlength.py, or with --draws COUNT for the
-worst error of the chosen formats on the draws of seeds 1 to COUNT.
+The worst error is bounded from the formats over the input range of the
+specification. Cameras and detections are also drawn over that range, the
+matrix is composed in floating point and rounded to its registers, and the
+bit-exact model is compared with the unrounded projection, together with two
+pairs at the corner of the range. Run from the repository root:
+python3 model/wordlength.py, or with --draws COUNT for the worst error of the
+chosen formats on the draws of seeds 1 to COUNT.
 """
 
 import math
@@ -115,6 +117,34 @@ def draw(seed=1):
     return pairs
 
 
+def corner_pairs(fmt):
+    # a wide lens on a 4,096-pixel image, its centre 5 m from the radar, and a
+    # detection just beyond a 0.25 m near plane near the right image edge
+    pairs = []
+    classes = [26 | 26 << 16] * 16
+    fx_code, fy_code = 8818, 8849
+    intrinsics = np.array([[fx_code / 16, 0, 2076.4481779922276], [0, fy_code / 16, 2013.3999261391245], [0, 0, 1]])
+    axes = rotation(2.307297824158632, 0.3158089263703722, -0.19641022742598152)
+    centre = np.array([2.9221815432968685, 2.855434516625323, -2.880468627932274])
+    matrix = intrinsics @ np.hstack([axes, (-axes @ centre)[:, None]])
+    cam = {"index": 0, "p": projection.matrix_registers(matrix.tolist(), fmt), "img_w": 4096, "img_h": 4096,
+           "fx": fx_code, "fy": fy_code, "near": 32}
+    geometry = {"matrix": matrix, "fx": fx_code / 16, "fy": fy_code / 16}
+    pairs.append(({"x": 476, "y": 461, "z": -467, "cls": 0, "id": 0}, cam, geometry, classes))
+
+    # registers written at full precision, against the projection of those same values
+    registers = [0x01f6ba00, 0x0079f63f, 0x003901bf, 0xfc68f440, 0x01cf3bbe, 0x00f1d2f1,
+                 0xff9fb572, 0xfc738727, 0x0379b83f, 0x01f40b40, 0x00534080, 0xfca4a83f]
+    fx_code, fy_code = 9020, 8920
+    values = [projection.signed(value, 32) for value in registers]
+    matrix = np.array([[values[4 * row + column] / (1 << projection.coefficient_point(row)) for column in range(4)]
+                       for row in range(3)])
+    cam = {"index": 0, "p": registers, "img_w": 4096, "img_h": 4096, "fx": fx_code, "fy": fy_code, "near": 32}
+    geometry = {"matrix": matrix, "fx": fx_code / 16, "fy": fy_code / 16}
+    pairs.append(({"x": 464, "y": -464, "z": -447, "cls": 0, "id": 0}, cam, geometry, classes))
+    return pairs
+
+
 def worst_error(pairs, fmt, seed):
     worst = {"u": 0.0, "v": 0.0, "w": 0.0, "h": 0.0}
     for det, cam, geometry, classes in pairs:
@@ -139,6 +169,12 @@ def worst_error(pairs, fmt, seed):
 
 def reciprocal_error(fmt, seed):
     # every mantissa: worst relative error of r against 1/m, and the largest r
+    below, above, largest, error = reciprocal_extremes(fmt, seed)
+    return max(below, above), largest, error
+
+
+def reciprocal_extremes(fmt, seed):
+    # every mantissa: how far r m falls below and rises above 1
     frac = fmt.mantissa - 1
     mantissa = np.arange(1 << frac, 1 << frac + 1, dtype=np.int64)
     index = (mantissa >> (frac - fmt.seed_index)) & ((1 << fmt.seed_index) - 1)
@@ -147,24 +183,63 @@ def reciprocal_error(fmt, seed):
     product = (mantissa * first) >> (frac + fmt.seed - error_frac)
     error = (1 << error_frac) - product
     recip = (first << (fmt.recip - fmt.seed)) + ((first * error) >> (fmt.seed + fmt.error_guard))
-    relative = np.abs(recip / (1 << fmt.recip) * (mantissa / (1 << frac)) - 1)
+    relative = recip / (1 << fmt.recip) * (mantissa / (1 << frac)) - 1
     check = projection.reciprocal(int(mantissa[12345]), fmt, seed)
     assert check == recip[12345]
-    return relative.max(), int(recip.max()), int(np.abs(error).max())
+    return max(0.0, -relative.min()), max(0.0, relative.max()), int(recip.max()), int(np.abs(error).max())
+
+
+def error_bound(fmt, seed):
+    """Worst error of u, v and the box sizes over the input range, from the formats.
+
+    Returns the bound and its terms in pixels.
+    """
+    # (|x| + |y| + |z| + 1) / depth for a point on the image, from the camera
+    # centre's offset and the widest ray of a 150 degree lens
+    slope = 1.03 * math.tan(math.radians(FIELD_OF_VIEW[1]) / 2)
+    ray = math.sqrt(1 + slope ** 2 + (slope / 0.98) ** 2)
+    spread = (1 + math.sqrt(3) * OFFSET) / NEAR[0] + math.sqrt(3) * ray
+
+    # a coefficient is off by half a used step once rounded, or by the unused bits it carries
+    def step(point):
+        return 2.0 ** (fmt.coef_low - point) * max(0.5, 1 - 2.0 ** -fmt.coef_low)
+
+    limit = projection.COORD_LIMIT
+    coefficient_uv = (step(fmt.uv_point) + limit * step(fmt.depth_point)) * spread
+    coefficient_size = limit * step(fmt.depth_point) * spread
+    below, above, largest, error = reciprocal_extremes(fmt, seed)
+    mantissa = 2.0 ** -(fmt.mantissa - 1)
+    terms = {
+        "coefficients (u, v)": coefficient_uv,
+        "coefficients (size)": coefficient_size,
+        "mantissa": limit * mantissa / (1 - mantissa),
+        "reciprocal below": limit * below,
+        "reciprocal above": limit * above,
+        "coordinate floor": 2.0 ** -fmt.coord_guard,
+        "size floor": 2.0 ** -fmt.size_guard,
+    }
+    rises = terms["mantissa"] + terms["reciprocal above"]
+    falls = terms["reciprocal below"]
+    coordinate = max(rises, falls + terms["coordinate floor"]) + coefficient_uv
+    size = max(rises, falls + terms["size floor"]) + coefficient_size
+    return max(coordinate, size), terms
 
 
 def evaluate(pairs, fmt):
     seed = projection.seed_table(fmt)
     relative, largest, error = reciprocal_error(fmt, seed)
     worst = worst_error(pairs, fmt, seed)
-    return worst, relative, largest, error
+    bound, terms = error_bound(fmt, seed)
+    return worst, relative, largest, error, bound, terms
 
 
 def report(label, result):
-    worst, relative, largest, error = result
+    worst, relative, largest, error, bound, terms = result
     figure = max(worst.values())
     print(f"{label:<28} u {worst['u']:.4f}  v {worst['v']:.4f}  w {worst['w']:.4f}  h {worst['h']:.4f}"
-          f"  recip {math.log2(relative):6.2f}  worst {figure:.4f} px")
+          f"  recip {math.log2(relative):6.2f}  worst {figure:.4f}  bound {bound:.4f} px")
+    if figure > bound:
+        sys.exit(f"{label}: error {figure:.4f} px above the bound {bound:.4f} px")
     return figure
 
 
@@ -173,8 +248,7 @@ def draws(count):
     largest = 0.0
     for seed in range(1, count + 1):
         largest = max(largest, report(f"draw {seed}", evaluate(draw(seed), FORMATS)))
-    print(f"worst error over {count} draws {largest:.4f} px, margin {REQUIREMENT - largest:.4f} px"
-          f" against {REQUIREMENT} px")
+    print(f"worst error over {count} draws {largest:.4f} px against {REQUIREMENT} px")
     if largest >= REQUIREMENT:
         sys.exit("requirement missed")
 
@@ -188,7 +262,7 @@ def main():
     pairs = draw()
     print(f"{len(pairs)} pairs over {CAMERAS} cameras")
     result = evaluate(pairs, FORMATS)
-    worst, relative, largest, error = result
+    worst, relative, largest, error, bound, terms = result
     figure = report("chosen", result)
     if largest >> FORMATS.recip:
         sys.exit("reciprocal reaches 1.0 and overflows its word")
@@ -196,6 +270,11 @@ def main():
     if error >= 1 << 9:
         sys.exit("1 - m t needs more than ten bits")
     print(f"largest reciprocal {largest:#x}, largest |1 - m t| {error:#x}")
+    for name, value in terms.items():
+        print(f"  {name:<24} {value:.4f} px")
+
+    # the corner of the input range
+    corner = report("corner pairs", evaluate(corner_pairs(FORMATS), FORMATS))
 
     # each word length one bit shorter
     shorter = [("coef_low", 1), ("mantissa", -1), ("seed_index", -1), ("seed", -1), ("recip", -1),
@@ -204,8 +283,9 @@ def main():
         fmt = FORMATS._replace(**{name: getattr(FORMATS, name) + step})
         report(f"{name} {getattr(fmt, name)}", evaluate(pairs, fmt))
 
-    print(f"worst error {figure:.4f} px, margin {REQUIREMENT - figure:.4f} px against {REQUIREMENT} px")
-    if figure >= REQUIREMENT:
+    print(f"worst error {figure:.4f} px drawn, {corner:.4f} px at the corner, bound {bound:.4f} px,"
+          f" margin {REQUIREMENT - bound:.4f} px against {REQUIREMENT} px")
+    if max(figure, corner, bound) >= REQUIREMENT:
         sys.exit("requirement missed")
 
 

@@ -15,6 +15,7 @@ module rcg_tb;
   localparam int PAIR_CYCLES = 3;
   localparam int UV_POINT = 14;
   localparam int DEPTH_POINT = 26;
+  localparam real PROJECTION_CLEARANCE = 0.11;
 
   // bench camera geometry
   localparam int IMAGE_WIDTH = 1024;
@@ -666,6 +667,110 @@ module rcg_tb;
     image_width = IMAGE_WIDTH;
     image_height = IMAGE_HEIGHT;
     stride_skew = 0;
+  endtask
+
+  // camera 0 with its own matrix, focal codes and a near plane of 0.25 m, on a square 4,096-pixel image
+  task automatic configure_matrix(logic [31:0] matrix [12], int focal_x, int focal_y);
+    configure(4'h0);
+    configure_camera(0);
+    for (int k = 0; k < 12; k++)
+      reg_write(cam_reg(0, CAM_P + 4 * k), matrix[k]);
+    reg_write(cam_reg(0, CAM_FOCAL), 32'(focal_x | focal_y << 16));
+    reg_write(cam_reg(0, CAM_NEAR), 32'd32);
+    reg_write(REG_CTRL, 32'h1);
+  endtask
+
+  // the box from the matrix's register values in real arithmetic, clear of every rounding step by more
+  // than the projection's worst error
+  task automatic send_projected(logic [31:0] matrix [12], int focal_x, int focal_y, int x, int y, int z, int cls);
+    real row [3];
+    real u_exact;
+    real v_exact;
+    real w_exact;
+    real h_exact;
+    int  u;
+    int  v;
+    int  w;
+    int  h;
+    int  id;
+    int  x0;
+    int  y0;
+    int  x1;
+    int  y1;
+    for (int r = 0; r < 3; r++) begin
+      row[r] = real'($signed(matrix[4 * r])) * x + real'($signed(matrix[4 * r + 1])) * y;
+      row[r] = (row[r] + real'($signed(matrix[4 * r + 2])) * z) / 128.0 + real'($signed(matrix[4 * r + 3]));
+      row[r] = row[r] / (r == 2 ? 2.0 ** DEPTH_POINT : 2.0 ** UV_POINT);
+    end
+    u_exact = row[0] / row[2];
+    v_exact = row[1] / row[2];
+    w_exact = class_width[cls] / 256.0 * focal_x / 16.0 / row[2];
+    h_exact = class_height[cls] / 256.0 * focal_y / 16.0 / row[2];
+    u = int'($floor(u_exact));
+    v = int'($floor(v_exact));
+    w = int'($floor(w_exact + 0.5));
+    h = int'($floor(h_exact + 0.5));
+    if (u_exact - u < PROJECTION_CLEARANCE || u_exact - u > 1.0 - PROJECTION_CLEARANCE ||
+        v_exact - v < PROJECTION_CLEARANCE || v_exact - v > 1.0 - PROJECTION_CLEARANCE ||
+        w_exact - w > 0.5 - PROJECTION_CLEARANCE || w - w_exact > 0.5 - PROJECTION_CLEARANCE ||
+        h_exact - h > 0.5 - PROJECTION_CLEARANCE || h - h_exact > 0.5 - PROJECTION_CLEARANCE)
+      fail($sformatf("detection %0d,%0d,%0d lies within %0.2f pixel of a rounding step", x, y, z, PROJECTION_CLEARANCE));
+    if (row[2] <= 0.25 || u < 0 || u >= image_width || v < 0 || v >= image_height)
+      fail($sformatf("detection %0d,%0d,%0d does not land on the image", x, y, z));
+    id = next_id;
+    next_id = next_id % 4095 + 1;
+    u_det.words.push_back(det_word(x, y, z, cls, id));
+    x0 = u - w / 2 < 0 ? 0 : u - w / 2;
+    y0 = v - h / 2 < 0 ? 0 : v - h / 2;
+    x1 = u - w / 2 + w - 1 > image_width - 1 ? image_width - 1 : u - w / 2 + w - 1;
+    y1 = v - h / 2 + h - 1 > image_height - 1 ? image_height - 1 : v - h / 2 + h - 1;
+    expect_crop(0, id, x0, y0, x1 - x0 + 1, y1 - y0 + 1);
+  endtask
+
+  // corner of the input range: a 150 degree lens 5 m from the radar and depths just beyond a 0.25 m near
+  // plane, where the coefficients' low bits move u by a quarter pixel
+  task automatic run_projection_accuracy();
+    logic [31:0] composed [12];
+    logic [31:0] written [12];
+    $display("covers the projection's accuracy at the corner of its input range");
+    u_mem.latency = 20;
+    u_crop.score_expected = 1'b1;
+    image_width = WIDE_WIDTH;
+    image_height = WIDE_WIDTH;
+    class_width[10] = 26;
+    class_height[10] = 26;
+
+    // composed from yaw 2.3073, pitch 0.3158 and roll -0.1964 rad, rounded to every register bit
+    composed = '{32'hff130e60, 32'h01ce81a1, 32'hff785460, 32'hfc04f120,
+                 32'hfeeee666, 32'h01555fdb, 32'hfee2c415, 32'hfc19aaef,
+                 32'hfd7231e0, 32'h02d11620, 32'hfec1f5e0, 32'hfbd76b60};
+    configure_matrix(composed, 8818, 8849);
+    reg_write(REG_CMD, 32'h2);
+    send_projected(composed, 8818, 8849, 476, 461, -467, 10);
+    wait_pairs(1);
+    flush();
+    wait_delivered();
+    wait_idle();
+
+    // The second point lands 0.125 pixel left of a column boundary. Its box overlaps the first one's,
+    // so it is sent after the first box has left the merge window.
+    written = '{32'h01f6ba00, 32'h0079f63f, 32'h003901bf, 32'hfc68f440,
+                32'h01cf3bbe, 32'h00f1d2f1, 32'hff9fb572, 32'hfc738727,
+                32'h0379b83f, 32'h01f40b40, 32'h00534080, 32'hfca4a83f};
+    configure_matrix(written, 9020, 8920);
+    send_projected(written, 9020, 8920, 464, -464, -447, 10);
+    wait_pairs(2);
+    flush();
+    wait_delivered();
+    wait_idle();
+    send_projected(written, 9020, 8920, 464, -464, -443, 10);
+    wait_pairs(3);
+    flush();
+    wait_delivered();
+    wait_idle();
+
+    image_width = IMAGE_WIDTH;
+    image_height = IMAGE_HEIGHT;
   endtask
 
   // sustained run: the workload case, with its 480-beat region, at the longest supported read latency
@@ -1955,7 +2060,7 @@ module rcg_tb;
       "reset_all":   run_reset_all();
       "backpressure": run_backpressure();
       "axi_errors":  run_axi_errors();
-      "boxes":       begin run_case_only("boxes"); quiesce(); run_levels(); end
+      "boxes":       begin run_case_only("boxes"); quiesce(); run_levels(); quiesce(); run_projection_accuracy(); end
       "merge":       begin run_merge(); quiesce(); run_window(); end
       "reconfig":    run_reconfig();
       "registers":   run_registers();
