@@ -20,9 +20,9 @@ Formats = namedtuple("Formats", [
 # binary points of the P rows and the register bits that the datapath uses:
 # coef_top:coef_low for columns 0 to 2, 31:coef_low for column 3
 FORMATS = Formats(
-    uv_point=14, depth_point=26, coef_top=27, coef_low=6,
+    uv_point=14, depth_point=26, coef_top=27, coef_low=0,
     mantissa=17, seed_index=8, seed=10, recip=17, error_guard=0,
-    coord_guard=5, size_guard=4,
+    coord_guard=5, size_guard=5,
 )
 
 DET_POINT = 7

@@ -16,15 +16,15 @@ package rcg_pkg;
   localparam int COEF_UV_POINT = 14;
   localparam int COEF_DEPTH_POINT = 26;
   localparam int COEF_TOP = 27;
-  localparam int COEF_LOW = 6;
+  localparam int COEF_LOW = 0;
   localparam int DET_FRAC = 7;
-  localparam int SUM_W = 39;
+  localparam int SUM_W = 45;
   localparam int MANT_W = 17;
   localparam int SEED_INDEX_W = 8;
   localparam int SEED_W = 10;
   localparam int RECIP_W = 17;
   localparam int COORD_GUARD = 5;
-  localparam int SIZE_GUARD = 4;
+  localparam int SIZE_GUARD = 5;
 
   // detection word, bit 0 is x[0]
   typedef struct packed {

@@ -37,7 +37,7 @@ module rcg_project
   localparam int SIZE_SCALED_W = 13 + SIZE_GUARD;
   localparam int COORD_FRAC = COORD_GUARD + RECIP_W;
   localparam int SIZE_FRAC = SIZE_GUARD + RECIP_W;
-  localparam int SCALE_W = COORD_SCALED_W + RECIP_W;
+  localparam int SCALE_W = SIZE_FRAC + 14;
   localparam int SCALE_ROWS = (RECIP_W + 2) / 2 + 2;
   localparam int FOCAL_ROWS = (17 + 1) / 2 + 1;
 
@@ -354,7 +354,7 @@ module rcg_project
       coord_upper[i] = i > coord_shift;
     end
     for (int i = 0; i < 32; i++) begin
-      size_upper[i] = i + 2 >= exponent2;
+      size_upper[i] = i + SIZE_SHIFT - SIZE_SCALED_W >= exponent2;
     end
   end
 
