@@ -4,10 +4,11 @@ Projection arithmetic
 The projection unit forms the three rows of ``P x [x y z 1]`` exactly, normalizes
 the depth row to a mantissa and an exponent, takes the reciprocal of the mantissa
 by a table seed and one Newton-Raphson step, and scales ``U``, ``V`` and the two
-box sizes by that reciprocal. The word lengths below were fixed by running the
-bit-exact model against the floating-point projection over the input range of
-this section. ``project_fixed`` in ``model/projection.py`` is the reference for
-every bit, and the RTL matches it exactly.
+box sizes by that reciprocal. The word lengths below were fixed by bounding the
+error that each format adds over the input range of this section, and the
+bit-exact model is checked against that bound. ``project_fixed`` in
+``model/projection.py`` is the reference for every bit, and the RTL matches it
+exactly.
 
 Formats
 ^^^^^^^
@@ -20,16 +21,16 @@ Formats
      - Bits used by the datapath
    * - P[0][j], P[1][j], j = 0 to 2
      - signed Q17.14, pixels per meter
-     - 27:6, range -8192 to 8192
+     - 27:0, range -8192 to 8192
    * - P[0][3], P[1][3]
      - signed Q17.14, pixels
-     - 31:6
+     - 31:0
    * - P[2][j], j = 0 to 2
      - signed Q5.26, no unit
-     - 27:6, range -2 to 2
+     - 27:0, range -2 to 2
    * - P[2][3]
      - signed Q5.26, meters
-     - 31:6
+     - 31:0
    * - x, y, z
      - signed Q9.7, meters
      - all
@@ -44,17 +45,17 @@ Formats
      - all
 
 The P registers store and read back all 32 bits. The datapath ignores bits
-5:0 of every coefficient and bits 31:28 of columns 0 to 2. A
-rotation column of rows 0 and 1 holds ``fx r0j + cx r2j``, which is below 5,800
+31:28 of columns 0 to 2, and firmware must round the composed matrix to the
+nearest code of each register. A rotation column of rows 0 and 1 holds ``fx r0j + cx r2j``, which is below 5,800
 in magnitude for any focal length and principal point on a 4,096-pixel image.
 
 Arithmetic
 ^^^^^^^^^^
 
-#. The row sums ``U``, ``V`` and ``D`` are exact 39-bit values with 15, 15 and
-   27 fraction bits. Their magnitude is below 3 x 2^36 + 2^32, so no wider
+#. The row sums ``U``, ``V`` and ``D`` are exact 45-bit values with 21, 21 and
+   33 fraction bits. Their magnitude is below 3 x 2^42 + 2^38, so no wider
    word is needed.
-#. The pair is rejected when ``D <= NEAR x 2^20``. This compare is exact.
+#. The pair is rejected when ``D <= NEAR x 2^26``. This compare is exact.
 #. ``D`` is written as ``m x 2^e`` with ``e`` the position of its highest set
    bit and ``m`` truncated to 17 bits (16 fraction bits).
 #. The seed ``t`` is read from a 256-entry table indexed by the 8 fraction bits
@@ -68,9 +69,9 @@ Arithmetic
    negative value, or one of 2^18 or more, means that the point is off the
    image. Then ``u = floor(Un x r / 2^22)``, and ``v`` the same way.
 #. The class size times the focal length (32 bits, 12 fraction bits) is
-   scaled by ``2^(19 - e)`` and floored to a 17-bit word with 4 fraction bits,
+   scaled by ``2^(26 - e)`` and floored to an 18-bit word with 5 fraction bits,
    which saturates the size to 4,096 when it overflows. The size is the product
-   with ``r``, rounded half up at 21 fraction bits and clamped to 1 to 4,096.
+   with ``r``, rounded half up at 22 fraction bits and clamped to 1 to 4,096.
 
 Every other truncation is a floor. Because ``r`` differs from ``1 / m`` by up
 to 2^-15.87 relative, a coordinate that falls within about 0.1 pixel of a pixel
@@ -80,7 +81,7 @@ than in the floating-point model.
 Input range
 ^^^^^^^^^^^
 
-The error figure below holds over this range, which covers the front, side and
+The error bound below holds over this range, which covers the front, side and
 rear cameras of a car and its radar.
 
 .. list-table::
@@ -110,79 +111,85 @@ rear cameras of a car and its radar.
 Accuracy
 ^^^^^^^^
 
-The study ``python3 model/wordlength.py`` draws 400 cameras and 400 detections
-for each over the input range, a quarter of them within two pixels of an image
-edge and a third just beyond the near plane. The matrix is composed in floating
-point and rounded to its registers, so the figure includes the coefficient
-formats. The error is the distance between the fixed-point value before its
-final floor or rounding and the floating-point value.
+The error is the distance between the fixed-point value before its final floor
+or rounding and the floating-point value. The matrix is composed in floating
+point and rounded to its registers, so the error includes the coefficient
+formats. Over the input range, for a pair that lands on the image, each step of
+the arithmetic moves ``u``, ``v`` or a box size by at most the amount below.
+The largest value of ``u``, ``v`` or a size is taken as 4,096.
 
 .. list-table::
    :header-rows: 1
 
-   * - Quantity
-     - Worst error (pixels)
-   * - u
-     - 0.0709
-   * - v
-     - 0.0658
-   * - box width
-     - 0.0848
-   * - box height
-     - 0.0806
+   * - Step
+     - Direction
+     - Largest change (pixels)
+   * - coefficient rounding, ``u`` and ``v``
+     - either
+     - 0.0029
+   * - coefficient rounding, sizes
+     - either
+     - 0.0015
+   * - mantissa truncation
+     - up
+     - 0.0625
+   * - reciprocal
+     - down
+     - 0.0685
+   * - reciprocal
+     - up
+     - 0.0312
+   * - floor of the scaled coordinate or size
+     - down
+     - 0.0312
 
-The figures are the largest errors of the study's one draw (seed 1), not a
-bound over the input range. The same study on the draws of seeds 1 to 21
-(``python3 model/wordlength.py --draws 21``) reaches 0.1553 pixel on ``u`` at
-seed 17, for a point 3,940 pixels from the image's left edge at a depth of
-0.256 m, just beyond a near plane of 0.25 m, and at most 0.0928 pixel on a box
-size (seed 5, a box height). These draws leave 0.095 pixel against the 0.25
-pixel requirement, but the formats do not: the camera below, inside the
-input range, misses it (open item projection_accuracy).
+A rounded coefficient is off by at most 2^-15 (rows 0 and 1) or 2^-27 (row 2).
+That error enters ``U`` and ``D`` in proportion to ``|x| + |y| + |z| + 1`` and
+is divided by ``D``, and the error of ``D`` is also multiplied by ``u``. The
+camera centre lies within 5 m of the radar, and a ray through the image is at
+most 5.58 times as long as its depth (a 150 degree field of view, the principal
+point 3% off centre and ``fy`` 2% below ``fx``). So
+``(|x| + |y| + |z| + 1) / D`` is at most ``(1 + 5 sqrt(3)) / 0.25 + 5.58
+sqrt(3) = 48.3`` at the nearest plane, which gives the first two rows. The
+mantissa is truncated by less than 2^-16 of itself, which raises the result by
+at most 2^-16 of it. Over all 2^16 mantissas, ``r m`` lies between
+``1 - 2^-15.87`` and ``1 + 2^-17.0``. The floor before the last multiply
+removes less than 2^-5 of the scaled value, and ``r`` is below 1.
 
-.. list-table::
-   :header-rows: 1
+The steps that raise a value add up to 0.0967 pixel and those that lower it to
+0.1027 pixel, coefficient rounding included. The worst error of ``u``, ``v`` and
+the box sizes over the input range is therefore 0.103 pixel, which leaves a
+margin of 0.147 pixel against the 0.25 pixel requirement. For matrix registers
+written directly, against the floating-point projection of those register
+values, the coefficient rows are zero and the bound is 0.0997 pixel.
 
-   * - Case
-     - Value
-   * - image, fx and fy codes
-     - 4,096 x 4,096, 8818 and 8849
-   * - principal point (pixels)
-     - 2076.4481779922276, 2013.3999261391245
-   * - yaw, pitch, roll (rad)
-     - 2.307297824158632, 0.3158089263703722, -0.19641022742598152
-   * - camera centre (m)
-     - 2.9221815432968685, 2.855434516625323, -2.880468627932274
-   * - NEAR, detection x, y, z (Q9.7 codes)
-     - 32; 476, 461, -467
-   * - depth, error on u
-     - 0.25534 m, 0.2559 pixel
-
-The datapath uses no coefficient bit below bit 6, so the rounding of the
-coefficients enters U and D in proportion to the detection's coordinates
-and is then divided by a depth just above the near plane. The reciprocal's relative error, checked over all
-2^16 mantissas, is at most 2^-15.87. On the first draw, each word length one
-bit shorter raises the worst error as follows.
+``python3 model/wordlength.py`` computes this bound from the formats, checks
+the reciprocal over every mantissa, and compares the bit-exact model with the
+floating-point projection on 400 cameras with 400 detections each, drawn over
+the input range (a quarter within two pixels of an image edge and a third just
+beyond the near plane), and on two pairs at the corner of the range. It fails
+when any error exceeds the bound or the bound reaches 0.25 pixel. With each word
+length one bit shorter, the bound becomes the following.
 
 .. list-table::
    :header-rows: 1
 
    * - Word length shortened by one bit
-     - Worst error (pixels)
-   * - coefficients (lowest used bit 7)
-     - 0.153
+     - Bound (pixels)
+   * - coefficients (lowest used bit 1)
+     - 0.106
    * - mantissa (16 bits)
-     - 0.127
+     - 0.159
    * - seed index (7 bits)
-     - 0.121
+     - 0.131
    * - seed (9 bits)
-     - 0.098
+     - 0.120
    * - reciprocal (16 bits)
-     - 0.138
+     - 0.158
    * - coordinate guard (4 bits)
-     - 0.086
-   * - size guard (3 bits)
-     - 0.146
+     - 0.134
+   * - size guard (4 bits)
+     - 0.133
 
 Pipeline
 ^^^^^^^^

@@ -35,8 +35,8 @@ release notes (Release 1.1) give the views and the verdict.
 
 Release 1.1 replaces release 1.0 (46a14a2), whose netlist is of the RTL
 before the reset mend of e8037a6. The projection unit of both misses the
-0.25 pixel accuracy at the edge of the specification's input range (see the
-targets below), and that mend is not in this release.
+0.25 pixel accuracy at the edge of the specification's input range. The RTL
+meets it from e657732 (see the targets below), which no layout contains yet.
 
 ## RTL freeze
 
@@ -75,7 +75,7 @@ differed only in its drop analysis feed points.
 | crop interval 4,096 / LANES cycles | 1,024 cycles at LANES = 4, at a read latency of 242 cycles | bench `workload` |
 | read-to-beat at most 8 cycles | 7 | same |
 | projection at one pair every 3 cycles | 3.001 cycles a pair over 508 pairs | bench `projection_rate` |
-| projection within 0.25 pixel of floating point | missed: 0.2559 pixel in u on one camera and detection inside the specification's input range, a camera 5 m from the radar with a 150 degree field of view and a depth just above its 0.25 m near plane; 0.1553 pixel worst over 21 random draws of the study (0.0848 on its first), sampled, not a bound | the study's `worst_error` on that one pair; `python3 model/wordlength.py --draws 21` |
+| projection within 0.25 pixel of floating point | RTL from e657732: at most 0.103 pixel over the specification's input range, derived from the formats, a margin of 0.147; not in the release 1.1 layout, whose RTL gives 0.2559 pixel on u at the corner of that range | `python3 model/wordlength.py`; bench `boxes` |
 | about 50,000 placed cells | 127,273 synthesized; 139,360 standard cells in the final database, without SRAMs, taps and fill; the specification's size section gives the cause | runs: sign-off of the reset mend; `flow/checks/vt_mix.tcl` on the final database |
 | outline 3:1, 50% starting utilization | 397.440 x 136.080 um core, 50.10% at floorplan | `flow/checks/utilization.tcl` |
 | SLVT at most 25% of cells | 4.0% of 139,360 cells in the final database | `flow/checks/vt_mix.tcl` on the final database |
