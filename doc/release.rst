@@ -17,6 +17,11 @@ before the reset mend. In that netlist the register file can carry out an
 AXI4-Lite write that its port refused at the first cfg_clk edge of
 cfg_rst_n (bench run ``reset_cfg_refused``).
 
+The RTL from e657732 uses every coefficient bit in the projection unit and
+meets the 0.25 pixel accuracy over the specification's input range. No
+layout of that RTL has been made, so the netlist of release 1.1 still misses
+it at the corner of that range (open item projection_accuracy).
+
 Views
 -----
 

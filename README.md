@@ -49,9 +49,11 @@ and the die, with its 2.16 um margin, 406.080 x 138.240 um (56,136.5 um2,
 under the locked 58,138 um2) (`flow/checks/utilization.tcl` on the floorplan
 of the four-lane rebuild: 50.10%). The specification's size section gives the
 cells by unit against the planned 50,000. A later RTL change needs a reason
-from a report, a review or a failing test. The one such change so far is the
-reset mend of e8037a6, whose reason is the failing bench run
-`reset_cfg_refused`, and it adds no function. Its synthesis gives 127,273
+from a report, a review or a failing test. There are two such changes, and
+neither adds a function. The reset mend of e8037a6 has the failing bench run
+`reset_cfg_refused` as its reason. The projection mend of e657732 has the
+word-length study's two pairs at the corner of the input range and the bench
+run `boxes` as its reason. The reset mend's synthesis gives 127,273
 cells, 127,265 standard cells (15,667.2 um2), which takes the core of
 release 1.1 to 397.440 x 136.080 um and the die to 401.760 x 140.400 um
 (56,407.1 um2, still under the locked 58,138 um2), at 50.10%
